@@ -1,0 +1,233 @@
+Rorqual-FIE implementation plan
+===============================
+
+Rorqual-FIE is built as a top level, ``fie_top``, with two hardened partitions:
+the copy slice ``fie_slice``, placed four times (``u_slice0`` to ``u_slice3``),
+and the observer ``fie_observer``, placed once (``u_observer``). Slice i
+carries faulty copies 4i to 4i+3 and segment bits 256i to 256i+255. The ports
+and registers seen by the fabric and the host are specified in
+``doc/interface.rst``; this page covers how the engine is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Estimate, base / drop
+     - Memories
+   * - fie_top
+     - once
+     - 10,000 / 10,000 cells
+     - none
+   * - fie_slice
+     - 4 times
+     - 20,000 / 22,000 cells
+     - 2 x fakeram_256x64 (fault queue)
+   * - fie_observer
+     - once
+     - 18,000 / 18,500 cells
+     - 2 x fakeram_256x64 (result buffers)
+
+The size parameter ``SLOTS`` (override slots per copy) is accepted from 2 to 6.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - clk_emu
+     - 1.000 ns
+     - 10 ns
+     - top and every partition
+   * - clk_reg
+     - 5.000 ns
+     - 10 ns
+     - top only (register port)
+
+In ``func`` scan_en is 0 by case analysis. In ``shift`` scan_en is 1 and both
+clocks run at 100 MHz. clk_emu and clk_reg are asynchronous; the register port
+is the only crossing.
+
+Each raw reset pin feeds only a synchronizer (``fie_sync``) in its own domain.
+Every other flop takes the synchronized reset as a synchronous input, because
+no ASAP7 scan flop has an asynchronous reset. The top passes its synchronized
+clk_emu reset to each partition's ``rst_emu_n`` pin through registers, and
+each partition registers it once more before use. A partition therefore sees
+``rst_emu_n`` as an ordinary synchronous, active-low input.
+
+Partition interfaces
+--------------------
+
+Every partition input except clk_emu, scan_en, scan_in and slice_id is
+captured by a register before any logic, and every output except scan_out
+comes from a register. The top puts a register on its side of every boundary
+too, and pipeline registers in the channels where a path crosses more than one
+partition. Cycle counts below are at the partition's pins.
+
+fie_slice
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - clk_emu, rst_emu_n
+     - in
+     - Clock; synchronous active-low reset from the top.
+   * - slice_id[1:0]
+     - in
+     - Static slice number, tied in the top. Selects the slots' seeds.
+   * - seg_in_data[255:0], seg_in_index[9:0], seg_in_step[15:0], seg_in_valid
+     - in
+     - Segment of copies 4i to 4i+3, from the top's stage-1 registers.
+   * - seg_out_data[255:0]
+     - out
+     - From the slice's stage-6 registers, 5 cycles after seg_in at the
+       slice's pins.
+   * - ql_valid, ql_commit, ql_data[63:0]
+     - in
+     - Queue load: one entry (ql_commit 0) or one commit (ql_commit 1) per
+       cycle with ql_valid 1.
+   * - ql_ready
+     - out
+     - The slice has an open fill bank.
+   * - win_end
+     - in
+     - One-cycle pulse: retire every slot and start a refill.
+   * - win_ready
+     - out
+     - No refill is running.
+   * - obs_id[47:0], obs_loaded[3:0], obs_fired[3:0], obs_fire_step[63:0],
+       obs_late[3:0], obs_dropped[3:0], obs_burst[7:0]
+     - out
+     - Per copy c of the slice: fault id (12 bits at 12c), fault loaded,
+       fired, first-firing step (16 bits at 16c), late, dropped, burst width
+       (2 bits at 2c, 0 in the base revision).
+   * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0]
+     - in
+     - Register bus request, a one-cycle pulse.
+   * - rb_rvalid, rb_rdata[31:0]
+     - out
+     - One-cycle response to each request; read data for a read, 0 for a
+       write.
+   * - scan_en, scan_in[7:0], scan_out[7:0]
+     - in/out
+     - Scan; scan_out tied low in the RTL.
+
+The top sends at most 256 entries to a slice between two commits. After it
+sends a commit it sends nothing more to that slice until ql_ready, sampled at
+least 8 cycles after the commit left the top, is 1. A commit reaching the
+slice closes the fill bank, and ql_ready falls at the slice's pin within 2
+cycles. If the drain bank is empty the slice swaps at once and ql_ready rises
+again.
+
+The obs_ outputs are steady within a window: they change only in a refill
+and while the fault's first firing is recorded. win_end and ql_ entries that
+arrive together are both taken; the entries go to the fill bank.
+
+fie_observer
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - clk_emu, rst_emu_n
+     - in
+     - Clock; synchronous active-low reset from the top.
+   * - strobe_copy[511:0], strobe_golden[31:0], strobe_valid, strobe_sig,
+       strobe_step[15:0]
+     - in
+     - Strobe words from the top's port registers, with the step that the
+       top's counter gives each word.
+   * - obs_id[191:0], obs_loaded[15:0], obs_fired[15:0],
+       obs_fire_step[255:0], obs_late[15:0], obs_dropped[15:0],
+       obs_burst[31:0]
+     - in
+     - The 16 copies' fault state, slice s's fields at copy 4s to 4s+3.
+   * - result_valid, result_data[63:0]
+     - out
+     - One record per cycle with result_valid 1; no handshake at this
+       boundary.
+   * - result_ready
+     - in
+     - The top's result buffer has room. The observer sends only in cycles
+       in which the registered result_ready is 1. The top's buffer takes
+       every record sent up to 8 cycles after it lowers result_ready.
+   * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0], rb_rvalid, rb_rdata[31:0]
+     - in/out
+     - Register bus, as at the slice.
+   * - scan_en, scan_in[7:0], scan_out[7:0]
+     - in/out
+     - Scan; scan_out tied low in the RTL.
+
+The obs_ inputs seen by the observer's snapshot must include every firing of
+segments that entered the top at least 8 cycles before strobe_sig, and must not
+yet show the refill that the same strobe_sig starts. The top's pipeline depths
+for win_end and obs_ are chosen to keep both.
+
+Register bus
+~~~~~~~~~~~~
+
+The top decodes reg_addr[15:8]: 0x00 is its own block, 0x10 to 0x13 are
+slices 0 to 3, and 0x20 is the observer. It sends a request to one partition
+only, waits for its rb_rvalid, and serves one access at a time. Other
+addresses are answered by the top itself with 0.
+
+Segment pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Work
+   * - 1
+     - top
+     - west port registers (data, index, step, valid), replicated per slice
+   * - 2
+     - slice
+     - input registers
+   * - 3
+     - slice
+     - slot match: index and step compare, LFSR decision, act flags
+   * - 4
+     - slice
+     - mask build: bit decode, OR over the copy's slots into force-enable,
+       force-value and flip masks
+   * - 5
+     - slice
+     - apply
+   * - 6
+     - slice
+     - output registers
+   * - 7
+     - top
+     - east port registers
+
+Each stage's registers are clock gated by that stage's own valid, so a bubble
+never holds back the segments ahead of it. Stage 4 keeps at least 60 ps of
+setup slack at the slow corner in the base revision, for the burst decode of
+the final RTL drop.
+
+Final RTL drop
+--------------
+
+The drop adds a burst flip: with SLICE_CONFIG bits 5:4 (BURST_WIDTH) set to 1,
+2 or 3, every flip slot inverts 2, 3 or 4 adjacent bits upward from its bit,
+clipped at bit 63. The slice reports the width of a fault that used it on
+obs_burst, and the observer counts records by burst width in three new
+read-only registers. Ports, pins, outline and latency are unchanged.
