@@ -231,3 +231,145 @@ The drop adds a burst flip: with SLICE_CONFIG bits 5:4 (BURST_WIDTH) set to 1,
 clipped at bit 63. The slice reports the width of a fault that used it on
 obs_burst, and the observer counts records by burst width in three new
 read-only registers. Ports, pins, outline and latency are unchanged.
+
+Floorplan
+---------
+
+The partitions are stacked north to south with the observer southmost, each
+about 1.6:1 with its long side north to south, so that the 256-bit lanes of a
+slice enter and leave through its long west and east edges and cross only its
+short width. The data flow runs west to east: segment and strobe pins on the
+west edge, segment and result pins on the east edge, the register port on the
+north edge and scan on the south edge.
+
+.. code-block:: text
+
+        north: register port, clk_reg domain
+     +---+---------------+---+
+     |   |    slice 0    |   |
+  W  | p |    slice 1    | p |  E
+  in | o |    slice 2    | o |  out
+     | r |    slice 3    | r |
+     | t |    observer   | t |
+     +---+---------------+---+
+        south: scan
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+The first cut sizes each partition from its own cell estimate at the drop's
+55% utilization, where utilization is standard-cell area over the core area
+less the macros. With about 0.13 um2 per placed cell in ASAP7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Cells, drop
+     - Cell area
+     - Free area at 55%
+     - Macros
+     - First cut
+   * - fie_slice
+     - 22,000
+     - 2,860 um2
+     - 5,200 um2
+     - 2 x 16.72 x 42.0 um
+     - 66 x 106 um
+   * - fie_observer
+     - 18,500
+     - 2,400 um2
+     - 4,370 um2
+     - 2 x 16.72 x 42.0 um
+     - 62 x 99 um
+
+The two SRAMs of a partition stand in one column 2 um inside its east edge,
+unrotated, with their pins (all on the macro's west side, on M4) facing the
+logic. The column blocks M1 to M4 over 84 um of the east edge, and M5 runs
+north to south, so east pins in the column's span are on M6.
+
+Inside a slice the four copies form four bands from north to south, each about
+26 um tall, holding that copy's 64 lanes and its slots, so that a slot's masks
+fan out within its band and only index and step run the full height.
+
+Die
+~~~
+
+The die is the partition stack plus the top's own areas: a west column of
+6 to 8 um (port registers, stage-1 replicas and the step counter), an east
+column of the same width (output port registers and the result path), a north
+strip of about 15 um (register port and clk_reg domain), and channels of 10 um
+(12 um at most) between partitions, which hold the rb_, win_end and obs_
+pipeline registers and repeaters. That gives about 82 x 585 um.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7; M8 and M9 carry only
+power. Partition pins are on M4 and M6 on the west and east edges and on M5
+on the north and south edges. The top routes obs_ and rb_ over the partitions
+on M7.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Every clk_emu stage closes in 1 ns at the slow corner (SS, 0.63 V, 100 C) with
+5% on-chip variation and 30 ps of setup uncertainty. Boundary paths fall in
+three classes:
+
+- Lane paths (seg_in_data, seg_out_data) are a register, up to 25 um of wire
+  and a register.
+- Index, step, valid and ql_ enter mid-stack and reach slices up to 180 um
+  away. Their stage-1 registers are replicated per slice at the slice's
+  latitude, so the pin-to-register path spends the input budget on
+  repeaters.
+- obs_, win_end and rb_ cross up to 500 um and get a pipeline register in a
+  channel. The cycles that these registers add are counted in the
+  specification (minimum window gap, snapshot timing, register access time).
+
+The slice's stage 4 (mask build) keeps 60 ps of setup slack in the base
+revision, for the drop's burst decode.
+
+Clock
+~~~~~
+
+clk_emu enters mid-west. The top builds a trunk to each partition's clock pin,
+at the middle of its west edge, and balances its own port registers to the
+partitions' registers, allowing each partition about 250 ps of insertion
+delay. Port registers lie within 5% of the period (50 ps) of their level's
+mean arrival. clk_reg reaches only the north strip.
+
+Ports
+~~~~~
+
+Input and output delays are the requirements' figures, taken against the mean
+clock arrival at the port registers. Inputs are driven by BUFx2_ASAP7_75t_L
+and outputs load 5 fF.
+
+IR drop
+~~~~~~~
+
+The requirements allow 3% static drop per rail. It is split into 2% for the
+top and 1% for each partition, because the drops of the levels add. Each SRAM
+is taken at 3 mW, from its typical view only, so every drop figure is an
+estimate.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flops, the clock tree and most logic are LVT. SLVT is allowed on critical
+paths, up to 32% of the cells of each level.
+
+Scan
+----
+
+Every level has scan_en, scan_in[7:0] and scan_out[7:0] in its RTL, with the
+outputs tied low until stitching. Scan flops are swapped in after the
+floorplan and stitched by location after global placement, 8 chains per level.
+The top's chains run through the partitions in stack order, north to south,
+and the clk_reg flops sit on their own chain segment behind a lockup latch.
+No chain ends on a synchronizer's first stage. Clock gates take scan_en on
+their test enable.

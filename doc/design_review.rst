@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reviewers who had only
+the requirements and the plan. Each finding below is a concrete failing case
+that they worked through, with the fix that went into the specification and
+the test or run that covers it. A second review of the plan added S1 to S5.
+Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Window end at cycle T. Slices see win_end and refill from about T+3,
+       so new obs_ values reach the observer by T+6 while records are written
+       from T+2 to T+17. Half the records would carry the next fault's id.
+     - high
+     - The observer snapshots every copy's obs_ fields and compare state in
+       the strobe_sig cycle and writes records from the snapshot. A window
+       that closes before the previous records are written sets OVERRUN.
+     - ``workload``, ``model_campaign`` (every record's fault id);
+       ``windows`` (OVERRUN)
+   * - R2
+     - Stage registers gated by seg_in_valid stop during a bubble, so the
+       last segments of a window leave only when the next window pushes them.
+     - high
+     - Each stage is gated by its own pipelined valid; the match stage is
+       qualified by the same valid.
+     - ``bubbles`` (every valid segment at exactly 7 cycles)
+   * - R3
+     - Result buffers drained only when full: a 160-record campaign never
+       raises result_valid.
+     - high
+     - Swap when the drain side is idle and the active buffer holds records
+       after a window's records, or on FLUSH; drain up to the write count.
+     - ``model_campaign`` (fully drained); ``drain`` (both buffers full,
+       RECORD_DROPS and RECORD_DROP)
+   * - R4
+     - An 8-bit LFSR never outputs 0, so rate 1 never fires, its period
+       aliases with the segment sweep, and neighbouring slots replay each
+       other.
+     - high
+     - 31-bit LFSR per slot, 8 steps per cycle, top byte against the rate;
+       seeds spaced along the sequence by a committed generator.
+     - ``tests/model`` (rates 0, 1, 16, 128, 255; seed spacing);
+       ``rates`` (rates 1 and 255 at the ports)
+   * - R5
+     - A 10-bit duration cannot express a permanent stuck-at in a window
+       longer than 1,023 steps.
+     - high
+     - Duration 0 lasts to the window end.
+     - ``faults`` (stuck-at with duration 0 acting late in a long window)
+   * - R6
+     - A fault with more entries than SLOTS leaves its tail for the next
+       window and gets a second record.
+     - high
+     - Entries beyond SLOTS are dropped, counted in DROP_COUNT and flagged in
+       the record; one record per fault. Choosing SLOTS from the first
+       synthesis stays: every slot is a working override slot.
+     - ``faults`` (one record, dropped flag, DROP_COUNT)
+   * - R7
+     - Registers behind a clock gate whose enable is 0 in reset never take
+       the synchronous reset, so result_valid can be unknown after reset.
+     - high
+     - Every clock gate's enable includes the synchronized reset.
+     - Four-state reset simulation; ``resets``
+   * - R8
+     - rst_emu_n after a read completes clears the read data while reg_ack
+       is still high, so the host can take stale data.
+     - high
+     - reg_rdata is a clk_reg register loaded when the synchronized
+       acknowledge rises; reg_ack is forced low while clk_emu is in reset,
+       and a held access is performed after the reset.
+     - ``resets``, ``reset_phases``
+   * - R9
+     - A window that starts right after strobe_sig still runs old slots, and
+       a slot loaded after its start step may never act.
+     - high
+     - A minimum gap of 16 + E cycles after strobe_sig, STATUS.WINDOW_READY,
+       and a late flag in the record.
+     - ``windows`` (at the gap every override acts; below it the late flag)
+   * - R10
+     - The SRAM column blocks M1 to M4 over most of the slice's east edge,
+       so M4 pins there have no access.
+     - high
+     - East pins in the column's span are on M6; the column stands 2 um
+       inside the edge.
+     - Floorplan check in CI; global route of the slice
+   * - R11
+     - One outline for every partition puts the observer near 43%
+       utilization instead of 53.5%.
+     - medium
+     - The observer is sized from its own estimate; measured area replaces
+       both first cuts at RTL freeze.
+     - Utilization in the floorplan check
+   * - R12
+     - Index, step, valid and ql_ have one set of pins mid-stack but feed
+       slices up to 174 um away.
+     - medium
+     - Their stage-1 registers are replicated per slice at its latitude;
+       three path classes in the budgets.
+     - Placed timing of the top; flat timing
+   * - R13
+     - The host selects the load bank while the slice swaps by itself, so
+       the host can write into the bank being drained.
+     - medium
+     - The slice chooses its fill bank; the register selects only the slice.
+     - ``faults`` (load during a bank swap, every entry checked)
+   * - S1
+     - The one slice layout is placed four times, so seeds fixed in its
+       netlist are the same in every slice: copies 0, 4, 8 and 12 with one
+       intermittent fault fire in the same cycles.
+     - high
+     - A static slice_id[1:0] input, tied in the top, selects the seeds.
+     - ``rates`` (copies 0, 4, 8, 12 differ); equivalence of each slice
+       placement
+   * - S2
+     - The final drop's burst-width counters need the fault's burst width,
+       which the frozen obs_ pins do not carry.
+     - high
+     - obs_burst (2 bits per copy) is reserved in the base, driven 0, and
+       carried into the record.
+     - Record layout in ``model_basic``
+   * - S3
+     - A fault loaded between the observer's snapshot and the arrival of
+       win_end at the slice is retired without a record.
+     - high
+     - Slots load only in a refill started by win_end or START; entries
+       committed later wait for the next refill.
+     - ``windows``; ``tests/model``
+   * - S4
+     - An accepted entry waiting in the load buffer follows a later change of
+       LOAD_SELECT, or spills into the next bank, splitting a fault.
+     - high
+     - Each entry is tagged with its slice when accepted; at most 256 entries
+       per slice between commits; a commit is a token ordered behind earlier
+       entries; commits hold whole faults.
+     - ``faults`` (select change with entries in flight)
+   * - S5
+     - Seeds spaced evenly along the sequence can make two slots' top bytes
+       linearly dependent, so their rate-1 firings coincide twice as often.
+     - high
+     - The seed generator moves each offset until every pair's top bytes are
+       independent in the same and neighbouring cycles.
+     - ``tests/model`` (independence, and the check failing on a dependent
+       pair)
