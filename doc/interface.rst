@@ -145,7 +145,7 @@ its slice is 1:
    * - single-cycle flip
      - 2
      - in its first matching cycle only; it never acts again until it is
-       reloaded
+       reloaded. That cycle uses it up even while INJECT_ENABLE is 0.
    * - intermittent flip
      - 3
      - in each matching cycle in which its LFSR's top byte is below the
@@ -173,11 +173,19 @@ stochastic number generators ("Stochastic Theater: Stochastic Datapath
 Generation Framework for Fault-Tolerant IoT Sensors", section II.C).
 
 Slot g of the engine, with ``g = 24 * slice + 6 * copy_in_slice + slot``,
-starts from a seed that ``scripts/seeds.py`` computes: the state reached from state 1 after an offset
-near ``g * (2^31 - 1) / 96`` steps. Each offset is moved from that spacing by
-the fewest steps for which the top bytes of every pair of slots, in the same
-cycle and one cycle apart, are linearly independent functions of the common
-state, so that no two slots' firing decisions are correlated in those cycles.
+starts from a seed that ``scripts/seeds.py`` computes: the state reached from
+state 1 after an offset near ``(g + 1/2) * (2^31 - 1) / 96`` steps. The half
+spacing keeps every slot away from state 1 and from the states 2^29 and 2^30
+steps on, which hold so few ones that the top byte stays near zero for
+hundreds of thousands of cycles. Each offset is then moved from its nominal
+point by the fewest steps for which
+
+- the top bytes of every pair of slots, in the same cycle and one cycle
+  apart, are linearly independent functions of the common state, so that no
+  two slots' firing decisions are correlated in those cycles, and
+- over the slot's first 65,536 valid segments, its decisions at rates 1 and
+  16 lie within 4 standard deviations of rate/256.
+
 The slice numbers come from the top, so the four placements of the one slice
 layout start from different seeds.
 
@@ -276,9 +284,10 @@ drain bank is empty:
   queue is empty. That fault waits for the next refill. Entries committed
   after the refill has ended also wait.
 
-A slot loaded while its slice has already seen a valid segment of the current
-window with a step at or beyond the slot's start flags its fault's record as
-late. Each slot is loaded in the cycle its entry is taken, so a refill of
+A slot loaded while its slice has already seen a valid segment with a step at
+or beyond the slot's start, since the window end or START that began the
+refill, flags its fault's record as late. This happens only when segments
+arrive before the refill has finished, that is, below the minimum gap. Each slot is loaded in the cycle its entry is taken, so a refill of
 4 x SLOTS entries takes 4 x SLOTS cycles, and one slot refill per slice per
 cycle is sustained.
 
@@ -442,8 +451,7 @@ they were written.
 The observer writes records into the active one of two result buffers of 256
 records. The buffers swap when the drain side has emptied the other buffer and
 either the active buffer holds records and no window's records are still being
-written, or the active buffer is full, or the host has asked for a flush
-(OBS_CONTROL.FLUSH) and the active buffer holds records. The drain then
+written, or the active buffer is full. The drain then
 offers every record of the newly inactive buffer. A record that finds the
 active buffer full while the other is still draining is dropped, counted in
 RECORD_DROPS, and sets OBS_STATUS.RECORD_DROP. One record per cycle is
@@ -608,8 +616,8 @@ Observer, 0x2000 to 0x20FF
    * - 0x01
      - OBS_CONTROL
      - RW
-     - bit 0 FLUSH, write 1: swap the buffers as described in `Result
-       drain`_; reads 0. bit 1 CLEAR, write 1: clear class counters,
+     - bit 0 FLUSH: accepted and without effect, because the buffers already
+       swap as soon as the drain side is idle; reads 0. bit 1 CLEAR, write 1: clear class counters,
        histogram, RECORD_DROPS and the sticky flags; reads 0. bits 11:8
        HIST_SHIFT, reset 0.
    * - 0x02
@@ -631,8 +639,6 @@ Where requests meet
 - A CLEAR in the same cycle as a record's count update wins: that record is
   not counted.
 - A read of a counter in the cycle it changes returns either value.
-- A FLUSH while records are still being written takes effect after the last
-  one. A FLUSH with an empty active buffer does nothing.
 - A write to SLICE_CONFIG during traffic takes effect between two segments;
   segments within 8 cycles of its reg_ack may see either setting.
 - START during a window retires every slot of every slice without records.
