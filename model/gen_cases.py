@@ -14,7 +14,7 @@ sys.path.insert(0, str(REPOSITORY))
 from model import fie_model as fm  # noqa: E402
 
 CASES = REPOSITORY / "tests" / "cases" / "model"
-SLOT_COUNT = 4
+SLOT_COUNT = 6
 
 OP_LOAD = 0
 OP_COMMIT = 1
@@ -268,7 +268,7 @@ def campaign_fault(rng, window, copy, recipe, start, rate_turn):
         rate = RATES[rate_turn % len(RATES)]
         first = fm.Entry(identifier, index, bit, fm.INTERMITTENT, start, duration, rate)
 
-    count = fm.SLOTS_MAX if recipe == "long" else rng.randrange(1, SLOT_COUNT + 1)
+    count = SLOT_COUNT + 2 if recipe == "long" else rng.randrange(1, SLOT_COUNT + 1)
     entries = [first]
     for _ in range(count - 1):
         index = ABSENT_INDEX if recipe == "absent" else rng.choice(CAMPAIGN_INDICES)
