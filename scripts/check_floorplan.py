@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed partition to its floorplan and scan targets.
-
-Reads the placed DEF, the platform's LEF views and the level's flow settings,
-and checks utilization, the SRAM column, pin sides and layers, the routing
-layers and the scan chains. Exits 1 on any miss.
-
-    check_floorplan.py LEVEL --def PLACED.def --flow-config flow/LEVEL/config.mk
-    check_floorplan.py --cases tests/cases/floorplan --def ... --flow-config ...
-
-With --cases each case file edits the good layout in one way, and the check
-must then fail with the message that the case expects.
-"""
+"""Hold a placed partition to its floorplan and scan targets."""
 
 import argparse
 import copy
@@ -33,6 +22,7 @@ UTILIZATION_TOLERANCE = 2.5
 SRAM_EAST_GAP_UM = 2.0
 SRAM_HALO_UM = 2.0
 SCAN_CHAIN_SPREAD = 2
+SUPPLY_LAYER = "M6"
 
 TARGETS = {
     "fie_slice": {
@@ -305,7 +295,7 @@ def pin_side(shapes, die):
     return sides
 
 
-def check_pins(layout, masters, rules, top_layer, report):
+def check_pins(layout, masters, rules, report):
     die = layout["die"]
     boxes = macro_boxes(layout, masters)
     column = (min(b[1] for b in boxes.values()), max(b[3] for b in boxes.values())) if boxes else None
@@ -314,7 +304,7 @@ def check_pins(layout, masters, rules, top_layer, report):
     for name, entry in sorted(layout["pins"].items()):
         if entry["use"] in ("POWER", "GROUND"):
             layers = {shape[0] for shape in entry["shapes"]}
-            report.check(layers == {top_layer}, f"supply pin {name} on {'/'.join(sorted(layers))}")
+            report.check(layers == {SUPPLY_LAYER}, f"supply pin {name} on {'/'.join(sorted(layers))}")
             continue
         count += 1
         if not entry["shapes"]:
@@ -419,7 +409,7 @@ def run_checks(level, layout, masters, settings):
     check_settings(settings, report)
     check_utilization(layout, masters, target["utilization"], report)
     check_macros(layout, masters, target["macros"], report)
-    check_pins(layout, masters, target["pins"], settings.get("MAX_ROUTING_LAYER", "M6"), report)
+    check_pins(layout, masters, target["pins"], report)
     check_scan(layout, masters, int(settings.get("SCAN_CHAINS", "0")), report)
     return report.failures
 
@@ -483,6 +473,8 @@ def apply_case(case, layout, settings):
     return expect
 
 
+# Each case file edits the good layout in one way, and the check must then
+# fail with the message that the case expects.
 def run_cases(directory, level, layout, masters, settings):
     cases = sorted(Path(directory).glob("*.case"))
     if not cases:
@@ -508,9 +500,9 @@ def run_cases(directory, level, layout, masters, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", nargs="?", default="fie_slice", choices=sorted(TARGETS))
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--flow-config", required=True)
-    parser.add_argument("--cases")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--flow-config", required=True, help="the level's flow/LEVEL/config.mk")
+    parser.add_argument("--cases", help="folder of bad-input cases, each of which must be caught")
     arguments = parser.parse_args()
 
     for path in (arguments.def_file, arguments.flow_config):

@@ -1,0 +1,96 @@
+{
+  "top": "fie_top",
+  "files": [
+    "rtl/common/fie_clock_gate.sv",
+    "rtl/common/fie_sram_256x64.sv",
+    "rtl/common/fie_sync.sv",
+    "rtl/slice/fie_seed_pkg.sv",
+    "rtl/slice/fie_slice.sv",
+    "rtl/slice/fie_slice_copy.sv",
+    "rtl/slice/fie_slice_queue.sv",
+    "rtl/slice/fie_slice_refill.sv",
+    "rtl/slice/fie_slice_regs.sv",
+    "rtl/slice/fie_slice_slot.sv",
+    "rtl/observer/fie_observer.sv",
+    "rtl/observer/fie_observer_buffers.sv",
+    "rtl/observer/fie_observer_counter.sv",
+    "rtl/observer/fie_observer_lane.sv",
+    "rtl/observer/fie_observer_registers.sv",
+    "rtl/observer/fie_observer_statistics.sv",
+    "rtl/observer/fie_observer_writer.sv",
+    "rtl/top/fie_top.sv",
+    "rtl/top/fie_top_fifo.sv",
+    "rtl/top/fie_top_load.sv",
+    "rtl/top/fie_top_register_control.sv",
+    "rtl/top/fie_top_register_port.sv",
+    "rtl/top/fie_top_result.sv",
+    "rtl/top/fie_top_segment_lane.sv",
+    "rtl/top/fie_top_strobe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_emu",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_emu_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fie_tb",
+    "files": [
+      "tb/fie_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/model"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fie_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fie_slice",
+    "fie_observer"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fie_top/config.mk",
+    "sdc": [
+      "constraints/fie_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Gaines, Stochastic Computing Systems, section 4.16",
+      "Duarte et al., Stochastic Theater: Stochastic Datapath Generation Framework for Fault-Tolerant IoT Sensors, section II.C"
+    ]
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

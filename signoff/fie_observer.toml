@@ -1,0 +1,59 @@
+include = "signoff/fie_observer.limits.toml"
+design = "designs/fie_observer.json"
+
+[files]
+synth = "build/fie_observer/synth/fie_observer.v"
+def = "build/fie_observer/results/asap7/fie_observer/base/3_6_place_repair_timing.def"
+gds = "build/fie_observer/final/fie_observer.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fie_observer.sdc"]
+vars = { FIE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fie_observer.sdc"]
+vars = { FIE_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets of the partition, derived in constraints/fie_observer.sdc
+[[timing.port]]
+name = ["strobe_*", "result_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["result_valid", "result_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["rst_emu_n", "obs_*", "rb_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rb_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
