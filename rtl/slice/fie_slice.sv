@@ -114,11 +114,10 @@ module fie_slice #(
       .obs_fired     (obs_fired[copy]),
       .obs_fire_step (obs_fire_step[16 * copy +: 16]),
       .obs_late      (obs_late[copy]),
-      .obs_dropped   (obs_dropped[copy])
+      .obs_dropped   (obs_dropped[copy]),
+      .obs_burst     (obs_burst[2 * copy +: 2])
     );
   end
-
-  assign obs_burst = '0;
 
   // Fault queue
   fie_slice_queue u_queue (

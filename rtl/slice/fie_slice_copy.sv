@@ -40,7 +40,8 @@ module fie_slice_copy #(
   output logic             obs_fired,
   output logic [15:0]      obs_fire_step,
   output logic             obs_late,
-  output logic             obs_dropped
+  output logic             obs_dropped,
+  output logic [1:0]       obs_burst
 );
 
   logic             reset_n;
@@ -248,6 +249,14 @@ module fie_slice_copy #(
       if (drop) begin
         obs_dropped <= 1'b1;
       end
+    end
+  end
+
+  // Burst width of the fault's flips; the base revision has no burst flips.
+  // It is a register so that the partition's timing view keeps the port.
+  always_ff @(posedge clk_emu) begin
+    if (!reset_n || start_fault) begin
+      obs_burst <= 2'b00;
     end
   end
 
