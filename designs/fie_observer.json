@@ -43,6 +43,9 @@
       "rtl/top/fie_top_result.sv",
       "rtl/top/fie_top_segment_lane.sv",
       "rtl/top/fie_top_strobe.sv",
+      "tb/fie_tb_pkg.sv",
+      "tb/fie_tb_model_pkg.sv",
+      "tb/fie_tb_plan_pkg.sv",
       "tb/fie_tb.sv"
     ],
     "inc": [

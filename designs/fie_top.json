@@ -48,6 +48,9 @@
   "bench": {
     "top": "fie_tb",
     "files": [
+      "tb/fie_tb_pkg.sv",
+      "tb/fie_tb_model_pkg.sv",
+      "tb/fie_tb_plan_pkg.sv",
       "tb/fie_tb.sv"
     ],
     "inc": [
@@ -58,7 +61,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=model_basic",
+      "+test=model_campaign",
+      "+test=windows",
+      "+test=records",
+      "+test=faults",
+      "+test=queue",
+      "+test=reset_emu",
+      "+test=reset_reg",
+      "+test=reset_min +verilator+rand+reset+2 +seed=7",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,61 @@
+include = ["signoff/fie_top.limits.toml", "flow/fie_top/power_sources.toml"]
+design = "designs/fie_top.json"
+
+[files]
+synth = "build/fie_top/synth/fie_top.v"
+def = "build/fie_top/results/asap7/fie_top/base/3_6_place_repair_timing.def"
+gds = "build/fie_top/final/fie_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fie_top.sdc"]
+vars = { FIE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fie_top.sdc"]
+vars = { FIE_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fie_slice"
+lef = "build/fie_slice/views/fie_slice.lef"
+gds = "build/fie_slice/final/fie_slice.gds"
+lib = { slow = "build/fie_slice/views/fie_slice_slow.lib", typical = "build/fie_slice/views/fie_slice_typical.lib", fast = "build/fie_slice/views/fie_slice_fast.lib" }
+
+[[macro]]
+name = "fie_observer"
+lef = "build/fie_observer/views/fie_observer.lef"
+gds = "build/fie_observer/final/fie_observer.gds"
+lib = { slow = "build/fie_observer/views/fie_observer_slow.lib", typical = "build/fie_observer/views/fie_observer_typical.lib", fast = "build/fie_observer/views/fie_observer_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the lockup latch are added after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "the lockup latch between the clk_reg chain segment and the clk_emu flops of chain 0"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_emu_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each raw reset pin feeds only the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.*"]
+reason = "the register-port request and acknowledge cross through two-stage synchronizers"
