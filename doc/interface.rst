@@ -36,13 +36,16 @@ Clocks and resets
 
 Both clocks run while either reset is asserted. rst_emu_n must stay low for at
 least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles. Each is
-sampled by a two-stage synchronizer in its own domain, so the domain enters
-reset two to three cycles after the pin falls.
+sampled by a two-stage synchronizer in its own domain. load_ready and
+result_valid are low within 4 clk_emu cycles of rst_emu_n falling, and the
+whole clk_emu domain, partitions included, is in reset from the fifth edge.
 
-The clk_emu domain is out of reset 8 clk_emu cycles after rst_emu_n rises.
-From that cycle on it takes segments, strobes, load entries and register
-accesses. A segment presented earlier is lost, and seg_out_data is undefined
-until the first segment taken after reset leaves the engine.
+The clk_emu domain takes segments, strobes, load entries and register
+accesses from the 8th clk_emu cycle after rst_emu_n rises (the 9th when the
+synchronizer's first stage resolves a cycle late), and load_ready rises then.
+A segment presented earlier is lost, and does not advance the slots' LFSRs.
+seg_out_data is undefined until the first segment taken after reset leaves
+the engine.
 
 A reset of the clk_emu domain alone:
 
@@ -245,7 +248,11 @@ are both 1. It goes to the slice that LOAD_SELECT names at that moment, and is
 written into that slice's fill bank. Each slice has two banks of 256 entries.
 The slice, not the host, decides which bank is filled.
 
-A write to LOAD_COMMIT commits the selected slice's fill bank. The commit is
+A write to LOAD_COMMIT commits the selected slice's fill bank. The write is
+acknowledged once the commit is queued behind the entries already taken, and
+load_ready stays low until then; a second commit written while the first
+still waits behind a closed fill bank is acknowledged only when the first gets
+in, which can take longer than the usual 16 clk_reg cycles. The commit is
 ordered after every entry that transferred before the write's reg_req rose,
 and before every entry that transfers after its reg_ack rose. Entries that
 transfer while the write is in progress may fall on either side, so the host

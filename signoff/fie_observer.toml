@@ -3,7 +3,7 @@ design = "designs/fie_observer.json"
 
 [files]
 synth = "build/fie_observer/synth/fie_observer.v"
-def = "build/fie_observer/results/asap7/fie_observer/base/3_6_place_repair_timing.def"
+def = "build/fie_observer/final/fie_observer.def"
 gds = "build/fie_observer/final/fie_observer.gds"
 
 [[mode]]
@@ -57,3 +57,8 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata"]
+reason = "OBS_CONTROL is the only writable register, and it reads write data bit 1 (CLEAR) and bits 11:8 (HIST_SHIFT); bit 0 (FLUSH) is accepted without effect and the other bits are reserved"

@@ -3,7 +3,7 @@ design = "designs/fie_slice.json"
 
 [files]
 synth = "build/fie_slice/synth/fie_slice.v"
-def = "build/fie_slice/results/asap7/fie_slice/base/3_6_place_repair_timing.def"
+def = "build/fie_slice/final/fie_slice.def"
 gds = "build/fie_slice/final/fie_slice.gds"
 
 [[mode]]
@@ -57,3 +57,8 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata"]
+reason = "SLICE_CONFIG has one writable field in the base revision, INJECT_ENABLE at bit 0, so write data bits 31:1 are not read"

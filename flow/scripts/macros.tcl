@@ -17,8 +17,12 @@ if {![llength $macros]} {
   error "no macro to place"
 }
 
-# Stack height, centred on the core's height
-set stack 0
+# Stack height, centred on the core's height. The SRAMs stand 0.96 um (20 M4
+# tracks) apart: the lowest pin of fakeram lies 48 nm above its edge, and a
+# wire leaving it breaks the M4 spacing to the obstruction of an SRAM that
+# abuts it from below.
+set gap [expr {round(0.96 * $dbu)}]
+set stack [expr {([llength $macros] - 1) * $gap}]
 set width 0
 foreach inst $macros {
   set master [$inst getMaster]
@@ -27,19 +31,23 @@ foreach inst $macros {
 }
 
 # The pins of fakeram lie on its left edge, so R0 faces them west, towards
-# the logic. Every corner is put on the site and row grid.
+# the logic. Every corner is put on the site and row grid first.
 set east_gap [expr {round(2.0 * $dbu)}]
 set x [expr {[$core xMax] - $east_gap - $width}]
 set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
 set y [expr {([$core yMin] + [$core yMax] - $stack) / 2}]
 set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
 
+# place_macro may move each SRAM by less than a track from the place asked,
+# so that its M4 pins lie on the routing tracks; without that the router
+# finds no access to them.
 set halo [expr {round(2.0 * $dbu)}]
 foreach inst [lreverse $macros] {
-  $inst setOrient R0
-  $inst setLocation $x $y
+  place_macro -macro_name [$inst getName] -orientation R0 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $halo $halo $halo $halo
+  lassign [$inst getLocation] x y
   puts "macro [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] R0"
-  incr y [[$inst getMaster] getHeight]
+  incr y [expr {[[$inst getMaster] getHeight] + $gap}]
 }
