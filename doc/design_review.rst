@@ -25,22 +25,23 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
        the strobe_sig cycle and writes records from the snapshot. A window
        that closes before the previous records are written sets OVERRUN.
      - ``workload``, ``model_campaign`` (every record's fault id);
-       ``windows`` (OVERRUN)
+       ``windows`` (a window cut off by an overrun)
    * - R2
      - Stage registers gated by seg_in_valid stop during a bubble, so the
        last segments of a window leave only when the next window pushes them.
      - high
      - Each stage is gated by its own pipelined valid; the match stage is
        qualified by the same valid.
-     - ``bubbles`` (every valid segment at exactly 7 cycles)
+     - ``windows`` (bubbles, every valid segment at exactly 7 cycles);
+       ``workload``
    * - R3
      - Result buffers drained only when full: a 160-record campaign never
        raises result_valid.
      - high
      - Swap when the drain side is idle and the active buffer holds records
        after a window's records, or on FLUSH; drain up to the write count.
-     - ``model_campaign`` (fully drained); ``drain`` (both buffers full,
-       RECORD_DROPS and RECORD_DROP)
+     - ``model_campaign``, ``records`` (a short campaign drained without
+       FLUSH; both buffers full, RECORD_DROPS and RECORD_DROP)
    * - R4
      - An 8-bit LFSR never outputs 0, so rate 1 never fires, its period
        aliases with the segment sweep, and neighbouring slots replay each
@@ -49,7 +50,7 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
      - 31-bit LFSR per slot, 8 steps per cycle, top byte against the rate;
        seeds spaced along the sequence by a committed generator.
      - ``tests/model`` (rates 0, 1, 16, 128, 255; seed spacing);
-       ``rates`` (rates 1 and 255 at the ports)
+       ``faults`` (rates 1, 16 and 255 at the ports)
    * - R5
      - A 10-bit duration cannot express a permanent stuck-at in a window
        longer than 1,023 steps.
@@ -69,7 +70,7 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
        the synchronous reset, so result_valid can be unknown after reset.
      - high
      - Every clock gate's enable includes the synchronized reset.
-     - Four-state reset simulation; ``resets``
+     - Four-state reset simulation (``make xcheck``); ``reset_min``
    * - R8
      - rst_emu_n after a read completes clears the read data while reg_ack
        is still high, so the host can take stale data.
@@ -77,14 +78,16 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
      - reg_rdata is a clk_reg register loaded when the synchronized
        acknowledge rises; reg_ack is forced low while clk_emu is in reset,
        and a held access is performed after the reset.
-     - ``resets``, ``reset_phases``
+     - ``reset_emu``, ``reset_reg``, ``reset_crossing`` (each reset in
+       every cycle of a register access)
    * - R9
      - A window that starts right after strobe_sig still runs old slots, and
        a slot loaded after its start step may never act.
      - high
      - A minimum gap of 16 + E cycles after strobe_sig, STATUS.WINDOW_READY,
        and a late flag in the record.
-     - ``windows`` (at the gap every override acts; below it the late flag)
+     - ``windows`` (every override at the minimum gap; the refill probe
+       below it); ``workload`` (refill timing)
    * - R10
      - The SRAM column blocks M1 to M4 over most of the slice's east edge,
        so M4 pins there have no access.
@@ -111,29 +114,30 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
        the host can write into the bank being drained.
      - medium
      - The slice chooses its fill bank; the register selects only the slice.
-     - ``faults`` (load during a bank swap, every entry checked)
+     - ``queue`` (entries waiting in the load buffer while the refill
+       swaps banks)
    * - S1
      - The one slice layout is placed four times, so seeds fixed in its
        netlist are the same in every slice: copies 0, 4, 8 and 12 with one
        intermittent fault fire in the same cycles.
      - high
      - A static slice_id[1:0] input, tied in the top, selects the seeds.
-     - ``rates`` (copies 0, 4, 8, 12 differ); equivalence of each slice
-       placement
+     - ``faults`` (copies 0, 4, 8 and 12 with one rate-16 fault do not
+       fire together)
    * - S2
      - The final drop's burst-width counters need the fault's burst width,
        which the frozen obs_ pins do not carry.
      - high
      - obs_burst (2 bits per copy) is reserved in the base, driven 0, and
        carried into the record.
-     - Record layout in ``model_basic``
+     - Record layout in ``model_basic`` and ``tests/model``
    * - S3
      - A fault loaded between the observer's snapshot and the arrival of
        win_end at the slice is retired without a record.
      - high
      - Slots load only in a refill started by win_end or START; entries
        committed later wait for the next refill.
-     - ``windows``; ``tests/model``
+     - ``windows``; ``tests/model`` (START restarts the late check)
    * - S4
      - An accepted entry waiting in the load buffer follows a later change of
        LOAD_SELECT, or spills into the next bank, splitting a fault.
@@ -141,7 +145,8 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
      - Each entry is tagged with its slice when accepted; at most 256 entries
        per slice between commits; a commit is a token ordered behind earlier
        entries; commits hold whole faults.
-     - ``faults`` (select change with entries in flight)
+     - ``queue`` (the 256-entry limit, commits with and without a
+       waiting bank)
    * - S5
      - Seeds spaced evenly along the sequence can make two slots' top bytes
        linearly dependent, so their rate-1 firings coincide twice as often.
