@@ -33,11 +33,12 @@ help:
 	@echo "make views-LEVEL      abstract LEF and Liberty at each corner in build/LEVEL/views/"
 	@echo "make equiv-place-LEVEL, equiv-final-LEVEL  placed or final netlist against the RTL"
 	@echo "make check-floorplan-LEVEL  placed layout against the floorplan and scan targets"
+	@echo "make check-final-LEVEL      final layout against the same targets"
 	@echo "make test-floorplan-check   the floorplan check on its bad inputs"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 # Flow settings by the first stage that they change
-PLACE_SETTINGS = $(wildcard $(PROJECT_DIR)/flow/*.mk) \
+PLACE_SETTINGS = $(PROJECT_DIR)/flow/partition.mk \
   $(filter-out %/clock_tree_pre.tcl %/clock_tree_post.tcl %/views.tcl %/equivalence_netlist.tcl, \
     $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 CTS_SETTINGS = $(PROJECT_DIR)/flow/scripts/clock_tree_pre.tcl $(PROJECT_DIR)/flow/scripts/clock_tree_post.tcl
@@ -56,7 +57,7 @@ $(1)_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   DONT_USE_CELLS='$$$$(FLOW_DONT_USE)' \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) equiv-place-$(1) equiv-final-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) check-final-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) equiv-place-$(1) equiv-final-$(1) clean-$(1)
 synth-$(1): $(PROJECT_DIR)/build/$(1)/synth/$(1).v
 
 $(PROJECT_DIR)/build/$(1)/synth/$(1).v: $(call rtl_files,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(SYNTH_SCRIPT)
@@ -130,6 +131,14 @@ final-$(1): route-$(1)
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_FINAL)/$(1).sdc
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_FINAL)/$(1).spef
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	$(MAKE) --no-print-directory check-final-$(1)
+
+# The chains are stitched again after the clock tree, and utilization is a
+# target of the final netlist, so the final layout is checked too.
+check-final-$(1):
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(1) --final \
+	  --def $$($(1)_FINAL)/$(1).def \
+	  --flow-config $(PROJECT_DIR)/flow/$(1)/config.mk
 
 # Abstract and timing views, one session a corner, from constraints without
 # the input drivers, which the view would count into every arc
@@ -169,3 +178,4 @@ test-floorplan-check:
 # The top level and the landing check, when their files are present
 -include $(PROJECT_DIR)/flow/fie_top/top.mk
 -include $(PROJECT_DIR)/flow/ci.mk
+-include $(PROJECT_DIR)/flow/checks.mk

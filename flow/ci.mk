@@ -3,14 +3,17 @@
 
 CI_OUT := $(PROJECT_DIR)/build/ci
 
-.PHONY: check check-model check-bench check-flow check-early
+.PHONY: check check-model check-own check-bench check-flow check-early
 
-check: check-model check-bench check-flow check-early
+check: check-model check-own check-bench check-flow check-early
 
 check-model:
 	$(PYTHON) scripts/seeds.py --check > /dev/null
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) -m pytest -q tests/model
+
+check-own:
+	$(MAKE) --no-print-directory xcheck test-xcheck test-targets
 
 check-bench:
 	signoff run signoff/fie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
