@@ -179,3 +179,4 @@ test-floorplan-check:
 -include $(PROJECT_DIR)/flow/fie_top/top.mk
 -include $(PROJECT_DIR)/flow/ci.mk
 -include $(PROJECT_DIR)/flow/checks.mk
+-include $(PROJECT_DIR)/flow/signoff.mk

@@ -82,13 +82,22 @@ set channel_outputs [boundary_ports ql_ready win_ready obs_* rb_rvalid rb_rdata*
 # slice_id is tied in the top and is timed as a lane so that its paths stay
 # bounded.
 # Shift: the tester's 40% of the 10 ns cycle on every port.
+# Least input delay: every input but the clock, scan enable and the tied
+# slice number comes from a register, in the top or at the end of another
+# partition's chain. Those are LVT scan flops, whose clock to QN at the fast
+# corner is at least 26.8 ps at the least load and clock slew of the Liberty
+# tables, 25.5 ps after the 5% early derate, and their wire only adds. We
+# take 20 ps, in both modes, which leaves 5 ps for the launching register
+# being clocked ahead of our mean. The top must hold every input to it, and
+# it sees the requirement in our timing views and in flat timing.
+set least_input 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_emu]
 if {$mode eq "func"} {
   set_input_delay {*}$outside -max 350 $lane_inputs
-  set_input_delay {*}$outside -min 0 $lane_inputs
+  set_input_delay {*}$outside -min $least_input $lane_inputs
   set_input_delay {*}$outside -max 450 $channel_inputs
-  set_input_delay {*}$outside -min 0 $channel_inputs
+  set_input_delay {*}$outside -min $least_input $channel_inputs
   set_output_delay {*}$outside -max 350 $lane_outputs
   set_output_delay {*}$outside -min 0 $lane_outputs
   set_output_delay {*}$outside -max 450 $channel_outputs
@@ -97,7 +106,7 @@ if {$mode eq "func"} {
   set shift_inputs [concat $lane_inputs $channel_inputs]
   set shift_outputs [concat $lane_outputs $channel_outputs]
   set_input_delay {*}$outside -max 4000 $shift_inputs
-  set_input_delay {*}$outside -min 0 $shift_inputs
+  set_input_delay {*}$outside -min $least_input $shift_inputs
   set_output_delay {*}$outside -max 4000 $shift_outputs
   set_output_delay {*}$outside -min 0 $shift_outputs
 }

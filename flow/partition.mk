@@ -54,9 +54,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
 # The tree is built of BUFx12 cells with its skew bounded, since the tree
 # builder otherwise spends skew on slack and the port registers drift from
-# the mean. The SRAMs leave the clock net for the build and join the register
-# tree after it. Timing repair waits for the hook, behind a second read of
-# the constraints, because the port delays count from the built tree.
+# the mean. The SRAMs leave the clock net for the build and join the tree
+# after it, ahead of the registers, and the scan chains are stitched again by
+# leaf. Timing repair waits for the hook, behind a second read of the
+# constraints, because the port delays count from the built tree.
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_post.tcl
@@ -65,8 +66,7 @@ export FIE_SDC_FILE = $(SDC_FILE)
 
 # Hold is repaired at the fast corner with 10 ps in hand, because the
 # partitions read 4 to 6 ps worse in the top's flat timing than alone and
-# routing takes another 2 ps. Each further picosecond costs the observer some
-# 400 hold buffers, nearly all on scan links and input ports.
+# routing takes another 2 ps.
 export HOLD_SLACK_MARGIN = 10
 
 # Views: the typical corner is written for the top's clock slew check

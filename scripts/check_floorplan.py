@@ -18,7 +18,12 @@ LEF_FILES = [
 
 # Targets by level. Pin rules are tried in order; the first whose pattern
 # matches the port decides its edge and layers.
+# Utilization is that of the final netlist: standard cells, taps included and
+# fill and decap cells left out, over the core less the SRAMs. A placed
+# layout is held to it less the growth that the clock tree and hold repair
+# bring after placement, as the routed partitions measured it.
 UTILIZATION_TOLERANCE = 2.5
+PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP)")
 SRAM_EAST_GAP_UM = 2.0
 SRAM_HALO_UM = 2.0
 SCAN_CHAIN_SPREAD = 2
@@ -27,6 +32,7 @@ SUPPLY_LAYER = "M6"
 TARGETS = {
     "fie_slice": {
         "utilization": 50.0,
+        "growth": 2.7,
         "macros": 2,
         "pins": [
             (r"seg_in_data\[", "west", {"M4"}),
@@ -39,6 +45,7 @@ TARGETS = {
     },
     "fie_observer": {
         "utilization": 53.5,
+        "growth": 4.3,
         "macros": 2,
         "pins": [
             (r"strobe_copy\[", "west", {"M4"}),
@@ -221,12 +228,14 @@ def macro_boxes(layout, masters):
     return boxes
 
 
-def check_utilization(layout, masters, target, report):
+def check_utilization(layout, masters, target, final, report):
     x0, y0, x1, y1 = core_box(layout)
     macros = macro_boxes(layout, masters)
     free = (x1 - x0) * (y1 - y0) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros.values())
     cells = 0.0
     for entry in layout["components"].values():
+        if PHYSICAL_ONLY.match(entry["master"]):
+            continue
         master = masters.get(entry["master"])
         if master is None:
             report.check(False, f"no LEF view of {entry['master']}")
@@ -234,9 +243,11 @@ def check_utilization(layout, masters, target, report):
         if master["class"] != "BLOCK":
             cells += master["size"][0] * master["size"][1]
     utilization = 100.0 * cells / free
-    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    goal = target["utilization"] if final else target["utilization"] - target["growth"]
+    stage = "final" if final else "placed"
+    report.check(abs(utilization - goal) <= UTILIZATION_TOLERANCE,
                  f"utilization {utilization:.1f}% (cells {cells:.0f} um2 over {free:.0f} um2), "
-                 f"target {target}% +- {UTILIZATION_TOLERANCE}")
+                 f"target {goal:.1f}% +- {UTILIZATION_TOLERANCE} {stage}")
 
 
 def check_macros(layout, masters, count, report):
@@ -402,12 +413,12 @@ def check_scan(layout, masters, chains, report):
                      f"chains balanced: {min(lengths)} to {max(lengths)} flops")
 
 
-def run_checks(level, layout, masters, settings):
+def run_checks(level, layout, masters, settings, final=False):
     target = TARGETS[level]
     report = Report()
     print(f"{level}: floorplan and scan")
     check_settings(settings, report)
-    check_utilization(layout, masters, target["utilization"], report)
+    check_utilization(layout, masters, target, final, report)
     check_macros(layout, masters, target["macros"], report)
     check_pins(layout, masters, target["pins"], report)
     check_scan(layout, masters, int(settings.get("SCAN_CHAINS", "0")), report)
@@ -501,6 +512,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", nargs="?", default="fie_slice", choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--final", action="store_true", help="the layout is the final one, not the placed one")
     parser.add_argument("--flow-config", required=True, help="the level's flow/LEVEL/config.mk")
     parser.add_argument("--cases", help="folder of bad-input cases, each of which must be caught")
     arguments = parser.parse_args()
@@ -515,7 +527,7 @@ def main():
 
     if arguments.cases:
         return run_cases(arguments.cases, arguments.level, layout, masters, settings)
-    failures = run_checks(arguments.level, layout, masters, settings)
+    failures = run_checks(arguments.level, layout, masters, settings, arguments.final)
     print(f"{arguments.level}: {'passed' if not failures else f'{len(failures)} misses'}")
     return 1 if failures else 0
 

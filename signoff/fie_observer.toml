@@ -24,13 +24,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again by clock tree leaf after the tree"
 
 # Port budgets of the partition, derived in constraints/fie_observer.sdc
 [[timing.port]]
 name = ["strobe_*", "result_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.02, 0.35]
 
 [[timing.port]]
 name = ["result_valid", "result_data*"]
@@ -40,7 +40,7 @@ output_ns = [0.0, 0.35]
 [[timing.port]]
 name = ["rst_emu_n", "obs_*", "rb_*", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.02, 0.45]
 
 [[timing.port]]
 name = ["rb_*", "scan_out*"]
@@ -50,7 +50,7 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
