@@ -283,6 +283,33 @@ less the macros. With about 0.13 um2 per placed cell in ASAP7:
      - 2 x 16.72 x 42.0 um
      - 62 x 99 um
 
+The measured area replaced the first cut. After placement, clock tree, hold
+repair and routing, the final netlists need these cores to land on the base
+figures (run ``partitions-hold`` in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Core
+     - Die
+     - Utilization, placed
+     - Utilization, final
+   * - fie_slice
+     - 70.74 x 112.86 um
+     - 72.90 x 115.02 um
+     - 47.2%
+     - 49.8%
+   * - fie_observer
+     - 65.88 x 105.57 um
+     - 68.04 x 107.73 um
+     - 49.2%
+     - 53.5%
+
+With the drop's 8% more slice logic and 2.8% more observer logic, the final
+netlists come to about 53.8% and 55.0%, so the observer has no headroom left.
+Utilization here counts standard cells and taps, without fill and decap.
+
 The two SRAMs of a partition stand in one column 2 um inside its east edge,
 unrotated, with their pins (all on the macro's west side, on M4) facing the
 logic. The column blocks M1 to M4 over 84 um of the east edge, and M5 runs
@@ -330,6 +357,12 @@ three classes:
   channel. The cycles that these registers add are counted in the
   specification (minimum window gap, snapshot timing, register access time).
 
+Every partition input arrives at least 20 ps after the partition's mean clock
+arrival. The fastest LVT scan flop's clock to QN is 26.8 ps at the fast corner
+(25.5 ps after derate), which leaves 5 ps for the top's flop being clocked
+early. The top meets this minimum, and flat timing checks it. Without it,
+every input took two or three hold buffers.
+
 The slice's stage 4 (mask build) keeps 60 ps of setup slack in the base
 revision, for the drop's burst decode.
 
@@ -369,6 +402,9 @@ Scan
 Every level has scan_en, scan_in[7:0] and scan_out[7:0] in its RTL, with the
 outputs tied low until stitching. Scan flops are swapped in after the
 floorplan and stitched by location after global placement, 8 chains per level.
+In the partitions the chains are stitched again after the clock tree, grouped
+by clock-tree leaf, because links between flops on different leaves took
+most of the hold buffers (1,664 of the slice's 2,341 such links).
 The top's chains run through the partitions in stack order, north to south,
 and the clk_reg flops sit on their own chain segment behind a lockup latch.
 No chain ends on a synchronizer's first stage. Clock gates take scan_en on
