@@ -48,16 +48,15 @@
       "tb/fie_tb_plan_pkg.sv",
       "tb/fie_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
     "data": [
       "tests/cases/model"
     ],
     "instance": "dut.u_observer",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "inc": []
   },
   "spec": "doc/plan.rst",
   "model": "model/fie_model.py",

@@ -53,26 +53,26 @@
       "tb/fie_tb_plan_pkg.sv",
       "tb/fie_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
     "data": [
       "tests/cases/model"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=model_basic",
       "+test=model_campaign",
-      "+test=windows",
-      "+test=records",
-      "+test=faults",
-      "+test=queue",
-      "+test=reset_emu",
-      "+test=reset_reg",
-      "+test=reset_min +verilator+rand+reset+2 +seed=7",
-      "+test=reset_crossing"
-    ]
+      "+test=windows +seed=2",
+      "+test=records +seed=3",
+      "+test=faults +seed=4",
+      "+test=queue +seed=5",
+      "+test=reset_emu +seed=6",
+      "+test=reset_reg +seed=7",
+      "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_crossing +seed=9",
+      "+test=reset_crossing +seed=10 +reg_offset_ns=3.11"
+    ],
+    "timescale": "1ns/1ps",
+    "inc": []
   },
   "spec": "doc/interface.rst",
   "model": "model/fie_model.py",

@@ -81,38 +81,16 @@ module fie_tb;
   );
 
   // run settings
+  localparam real REG_PERIOD = 5.0;
+
   string test_name;
   int    seed;
   real   emu_period;
-  real   reg_period;
   real   reg_offset;
   int    watchdog_us;
   int    slots;
 
   engine_model model;
-
-  // clk_emu from +period_ns, clk_reg at 5 ns with an odd phase so that the edges wander
-  initial begin
-    emu_period = 1.0;
-    void'($value$plusargs("period_ns=%f", emu_period));
-    clk_emu = 1'b0;
-    forever begin
-      #(emu_period / 2.0);
-      clk_emu = ~clk_emu;
-    end
-  end
-
-  initial begin
-    reg_period = 5.0;
-    reg_offset = 1.37;
-    void'($value$plusargs("reg_offset_ns=%f", reg_offset));
-    clk_reg = 1'b0;
-    #(reg_offset);
-    forever begin
-      #(reg_period / 2.0);
-      clk_reg = ~clk_reg;
-    end
-  end
 
   `include "tb/fie_tb_checks.svh"
   `include "tb/fie_tb_host.svh"
@@ -125,24 +103,46 @@ module fie_tb;
   `include "tb/fie_tb_reset.svh"
   `include "tb/fie_tb_reset_sweep.svh"
 
-  // watchdog
-  initial begin
-    watchdog_us = 200;
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    #(watchdog_us * 1000.0);
-    fail("watchdog: the run did not finish");
-    $display("BENCH FAIL watchdog after %0d us", watchdog_us);
-    $finish;
-  end
+  // clk_emu from +period_ns; clk_reg with an odd phase, so that the two sets of edges wander
+  task automatic run_clocks();
+    clk_emu = 1'b0;
+    clk_reg = 1'b0;
+    fork
+      forever begin
+        #(emu_period / 2.0);
+        clk_emu = ~clk_emu;
+      end
+      begin
+        #(reg_offset);
+        forever begin
+          #(REG_PERIOD / 2.0);
+          clk_reg = ~clk_reg;
+        end
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        $error("BENCH FAIL watchdog: test %s did not end within %0d us", test_name, watchdog_us);
+        $finish;
+      end
+    join_none
+  endtask
 
   initial begin : main
     test_name = "workload";
     seed = 1;
+    emu_period = 1.0;
+    reg_offset = 1.37;
+    watchdog_us = 200;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", emu_period));
+    void'($value$plusargs("reg_offset_ns=%f", reg_offset));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($urandom(seed));
+    emu_skew = emu_period * 0.2;
     model = new(MAX_SLOTS);
     idle_ports();
+    run_clocks();
     $display("fie_tb: test %s seed %0d clk_emu %0.3f ns clk_reg offset %0.3f ns",
              test_name, seed, emu_period, reg_offset);
 

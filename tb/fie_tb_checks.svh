@@ -8,14 +8,8 @@
       $display("BENCH FAIL t=%0t cycle %0d: %s", $time, emu_cycle, message);
     end
     if (error_count == 40) begin
-      $display("BENCH FAIL too many mismatches, stopping");
+      $error("BENCH FAIL %0d mismatches in test %s, stopping", error_count, test_name);
       $finish;
-    end
-  endfunction
-
-  function automatic void expect_equal(string what, logic [63:0] actual, logic [63:0] expected);
-    if (actual !== expected) begin
-      fail($sformatf("%s is %0h, expected %0h", what, actual, expected));
     end
   endfunction
 
@@ -47,7 +41,6 @@
   logic [1023:0] last_out;
   int            latency_min = 1000;
   int            latency_max = -1;
-  int unsigned   segments_in = 0;
   int unsigned   segments_checked = 0;
 
   // refill probe: slots that act on every probe segment, and the segment on which each first acted
@@ -189,16 +182,16 @@
 
   // firing of copies 0, 4, 8 and 12 on each segment, alone and in pairs
   bit firing_watch = 1'b0;
-  int fire_count [4];
-  int cofire_count [4][4];
+  int fired_count [4];
+  int fired_together [4][4];
 
   function automatic void note_firing();
     for (int i = 0; i < 4; i++) begin
       if (model.copy_acted[4 * i]) begin
-        fire_count[i]++;
+        fired_count[i]++;
         for (int j = 0; j < 4; j++) begin
           if (j != i && model.copy_acted[4 * j]) begin
-            cofire_count[i][j]++;
+            fired_together[i][j]++;
           end
         end
       end
@@ -282,7 +275,6 @@
           end
         end
         pending.push_back(entry);
-        segments_in++;
       end
 
       if (emu_low_edges == 0 && strobe_valid === 1'b1 && check_mode == CHECK_MODEL) begin
@@ -369,7 +361,6 @@
   logic [31:0] rdata_hold = '0;
 
   always @(posedge clk_reg) begin
-    if ($test$plusargs("trace_reg")) $display("%0t reg req %b we %b addr %h ack %b rdata %h rst_emu_n %b ready %b", $time, reg_req, reg_we, reg_addr, reg_ack, reg_rdata, rst_emu_n, emu_ready);
     if (rst_emu_n !== 1'b1) begin
       emu_low_reg_edges++;
     end else if (emu_ready) begin
@@ -420,9 +411,9 @@
 
   task automatic finish_bench();
     repeat (4) @(posedge clk_emu);
+    $display("fie_tb: %0d segments and %0d records checked", segments_checked, records_received);
+    $display("FIGURE cycles %0d", emu_cycle);
     if (error_count == 0) begin
-      $display("fie_tb: %0d clk_emu cycles, %0d segments and %0d records checked",
-               emu_cycle, segments_checked, records_received);
       $display("BENCH PASS");
     end else begin
       $error("BENCH FAIL %0d mismatches in test %s", error_count, test_name);

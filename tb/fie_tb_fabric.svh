@@ -42,7 +42,6 @@
   longint last_sig_cycle = 0;
   int lead_count = 0;
   int lead_index = 0;
-  int window_segments = 0;
 
   task automatic run_window(window_plan plan, int gap);
     logic [31:0]  golden;
@@ -50,7 +49,7 @@
     int           sent;
     int           first_step;
     sent = 0;
-    first_step = 0;
+    first_step = plan.step_from;
     idle_cycles(gap - 1);
 
     if (lead_count > 0) begin
@@ -62,7 +61,7 @@
       first_step = 1;
     end
 
-    for (int step = first_step; step < plan.steps; step++) begin
+    for (int step = first_step; step < plan.step_to; step++) begin
       logic [9:0] order [$];
       order = plan.indices;
       if (plan.shuffle) begin
@@ -81,6 +80,11 @@
       end
     end
 
+    if (!plan.close) begin
+      seg_in_valid = 1'b0;
+      strobe_valid = 1'b0;
+      return;
+    end
     if (sent > 0) begin
       idle_cycles(SIG_AFTER_SEGMENT - 1);
     end
@@ -89,7 +93,6 @@
     seg_in_valid = 1'b0;
     strobe_valid = 1'b0;
     strobe_sig = 1'b0;
-    window_segments += sent;
     last_sig_cycle = emu_cycle;
   endtask
 

@@ -82,7 +82,7 @@
       end else begin
         waited++;
       end
-      if (waited > ACK_RISE_LIMIT + (held ? 3 : 1)) begin
+      if (waited > ACK_RISE_LIMIT + (held ? 2 : 0)) begin
         fail($sformatf("no reg_ack %0d clk_reg cycles after reg_req (address %04h)", waited, address));
         aborted = 1'b1;
         break;
@@ -105,7 +105,7 @@
           break;
         end
         waited++;
-        if (waited > ACK_FALL_LIMIT + 1) begin
+        if (waited > ACK_FALL_LIMIT) begin
           fail("reg_ack did not fall after reg_req fell");
           break;
         end
@@ -262,10 +262,6 @@
   // both resets from power-up at their minimum lengths, then the slot count
   task automatic startup();
     logic [31:0] value;
-    real period;
-    period = 1.0;
-    void'($value$plusargs("period_ns=%f", period));
-    emu_skew = period * 0.2;
     fork
       begin
         emu_step(EMU_RESET_CYCLES);

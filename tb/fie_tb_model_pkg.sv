@@ -10,7 +10,6 @@ package fie_tb_model_pkg;
 
     int slots;
     logic [30:0] lfsr [96];
-    int unsigned segments_seen;
 
     // load path
     logic [63:0] fill_bank [SLICES][$];
@@ -48,8 +47,6 @@ package fie_tb_model_pkg;
     int unsigned class_count [4];
     int unsigned histogram [32];
     int          hist_shift;
-    int unsigned windows_closed;
-    int unsigned records_written;
 
     // firing of the last segment, and totals by rate
     logic [COPIES-1:0] copy_acted;
@@ -76,7 +73,6 @@ package fie_tb_model_pkg;
 
     // state after a reset of the clk_emu domain
     function void reset();
-      segments_seen = 0;
       for (int g = 0; g < 96; g++) begin
         lfsr[g] = fie_seed_pkg::SEED[g];
       end
@@ -102,8 +98,6 @@ package fie_tb_model_pkg;
       clear_window();
       clear_counters();
       hist_shift = 0;
-      windows_closed = 0;
-      records_written = 0;
       records.delete();
       records_care.delete();
       records_optional.delete();
@@ -175,10 +169,6 @@ package fie_tb_model_pkg;
       end
     endfunction
 
-    function int queued(int s);
-      return drain_bank[s].size() + waiting_bank[s].size();
-    endfunction
-
     // one refill of a slice, taken whole
     function void refill(int s);
       int taken;
@@ -189,8 +179,6 @@ package fie_tb_model_pkg;
       for (int cs = 0; cs < 4; cs++) begin
         retire_copy(4 * s + cs);
       end
-      seen_any[s] = 1'b0;
-      seen_max[s] = '0;
       forever begin
         swap_if_drained(s);
         if (drain_bank[s].size() == 0) begin
@@ -258,7 +246,12 @@ package fie_tb_model_pkg;
       return most;
     endfunction
 
+    // START retires every slot and restarts the late check; the window's strobes go on
     function void start();
+      for (int s = 0; s < SLICES; s++) begin
+        seen_any[s] = 1'b0;
+        seen_max[s] = '0;
+      end
       refill_all();
     endfunction
 
@@ -334,7 +327,6 @@ package fie_tb_model_pkg;
       for (int g = 0; g < 96; g++) begin
         lfsr[g] = lfsr_cycle(lfsr[g]);
       end
-      segments_seen++;
       return result;
     endfunction
 
@@ -363,8 +355,11 @@ package fie_tb_model_pkg;
           write_record(c, words[32 * c +: 32] != golden);
         end
       end
-      windows_closed++;
       clear_window();
+      for (int s = 0; s < SLICES; s++) begin
+        seen_any[s] = 1'b0;
+        seen_max[s] = '0;
+      end
       refill_all();
     endfunction
 
@@ -403,7 +398,6 @@ package fie_tb_model_pkg;
       records.push_back(record);
       records_care.push_back(care);
       records_optional.push_back(1'b0);
-      records_written++;
       count_record(record, 1);
     endfunction
 

@@ -36,7 +36,6 @@ package fie_tb_pkg;
   // distances the fabric keeps, in clk_emu cycles
   localparam int SIG_AFTER_SEGMENT = 8;
   localparam int SEGMENT_AFTER_SIG = 16;
-  localparam int SIG_SPACING       = 24;
 
   // reset lengths and recovery
   localparam int EMU_RESET_CYCLES = 40;
@@ -112,14 +111,6 @@ package fie_tb_pkg;
   endfunction
 
   // result record
-  function automatic logic [11:0] record_id(logic [63:0] record);
-    return record[63:52];
-  endfunction
-
-  function automatic int record_copy(logic [63:0] record);
-    return int'(record[51:48]);
-  endfunction
-
   function automatic int record_class(logic [63:0] record);
     return int'(record[47:46]);
   endfunction

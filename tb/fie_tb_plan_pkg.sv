@@ -20,6 +20,11 @@ package fie_tb_plan_pkg;
     // first segment sent with this step, for windows whose segments run past the strobes
     logic [15:0] step_offset;
 
+    // part of the window to play, and whether strobe_sig closes it
+    int          step_from;
+    int          step_to;
+    bit          close;
+
     // copies with a mismatch at a step, and copies whose signature differs
     logic [COPIES-1:0] alarm_at [int];
     logic [COPIES-1:0] functional_at [int];
@@ -31,6 +36,9 @@ package fie_tb_plan_pkg;
       bubble_percent = 0;
       data_mode = DATA_RANDOM;
       step_offset = '0;
+      step_from = 0;
+      step_to = step_count;
+      close = 1'b1;
       signature_differs = '0;
     endfunction
 
@@ -62,24 +70,25 @@ package fie_tb_plan_pkg;
       signature_differs[copy] = 1'b0;
     endfunction
 
-    // a random outcome for every copy: safe, detected, residual or latent
-    function void random_outcomes();
+    // a random outcome for every copy, with mismatches from step first on: safe,
+    // detected, residual or latent
+    function void random_outcomes(int first = 0);
       for (int c = 0; c < COPIES; c++) begin
         case ($urandom_range(0, 4))
           0: begin
           end
           1: begin
-            add_alarm(c, $urandom_range(0, steps - 1));
+            add_alarm(c, $urandom_range(first, steps - 1));
             if ($urandom_range(0, 1) == 1) begin
-              add_functional(c, $urandom_range(0, steps - 1));
+              add_functional(c, $urandom_range(first, steps - 1));
             end
           end
           2: begin
-            add_alarm(c, $urandom_range(0, steps - 1));
-            add_alarm(c, $urandom_range(0, steps - 1));
+            add_alarm(c, $urandom_range(first, steps - 1));
+            add_alarm(c, $urandom_range(first, steps - 1));
           end
           3: begin
-            add_functional(c, $urandom_range(0, steps - 1));
+            add_functional(c, $urandom_range(first, steps - 1));
           end
           default: begin
             signature_differs[c] = 1'b1;

@@ -12,7 +12,7 @@
     load_data = {$urandom(), $urandom()};
   endtask
 
-  // single flips on the shared indices, each visible once in the window that runs it
+  // single flips on the common indices, each visible once in the window that runs it
   function automatic void add_flip_fault(int slice, window_plan plan);
     int id;
     id = new_fault_id();
@@ -22,27 +22,60 @@
     end
   endfunction
 
+  // unused addresses read 0, and writes to them and to read-only registers change nothing
+  task automatic check_register_map();
+    logic [15:0] unused [13];
+    logic [15:0] read_only [$];
+    unused = '{16'h0007, 16'h00FF, 16'h0102, 16'h1004, 16'h10FF, 16'h1401, 16'h1500, 16'h2003, 16'h2014,
+               16'h2040, 16'h20FF, 16'h3000, 16'hFFFF};
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_LOAD_COUNT, ADDR_STEP, ADDR_OBS_STATUS, ADDR_RECORD_DROPS,
+                  ADDR_CLASS_COUNT, ADDR_CLASS_COUNT + 16'd3, ADDR_HISTOGRAM, ADDR_HISTOGRAM + 16'd31};
+    for (int s = 0; s < SLICES; s++) begin
+      read_only.push_back(slice_address(s, SLICE_STATUS));
+      read_only.push_back(slice_address(s, DROP_COUNT));
+      read_only.push_back(slice_address(s, SLOT_COUNT));
+    end
+    foreach (unused[i]) begin
+      check_register("unused address", unused[i], 0);
+      reg_write(unused[i], 32'hFFFF_FFFF);
+    end
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hFFFF_FFFF);
+    end
+    check_register("LOAD_COMMIT", ADDR_LOAD_COMMIT, 0);
+    check_register("START", ADDR_START, 0);
+    check_register("ID", ADDR_ID, ID_VALUE);
+    for (int s = 0; s < SLICES; s++) begin
+      check_register($sformatf("SLOT_COUNT %0d", s), slice_address(s, SLOT_COUNT), slots);
+    end
+    check_reset_registers("after writes to read-only and unused addresses", 1'b1);
+    foreach (unused[i]) begin
+      check_register("unused address after writes", unused[i], 0);
+    end
+  endtask
+
   // Load path: the 256-entry limit, commits with and without a waiting bank, and entries
   // for slice 0 that wait in the load buffer while its refill swaps banks.
   task automatic run_queue();
     window_plan plans [$];
-    window_plan shared;
+    window_plan common;
     logic [63:0] limit_entries [$];
     longint started;
     bit taken;
     logic [31:0] status;
     startup();
+    check_register_map();
 
     reg_write(ADDR_LOAD_SELECT, 32'hFFFF_FFFF);
     model.load_select = 3;
     check_register("LOAD_SELECT", ADDR_LOAD_SELECT, 3);
 
     // every window sends the same eight indices
-    shared = random_plan(8, 8);
+    common = random_plan(8, 8);
     for (int w = 0; w < 5; w++) begin
       window_plan plan;
       plan = random_plan(8, 8);
-      plan.indices = shared.indices;
+      plan.indices = common.indices;
       plans.push_back(plan);
     end
 
@@ -72,7 +105,7 @@
     check_register("SLICE_STATUS 1 after commit", slice_address(1, SLICE_STATUS),
                    model.slice_status_value(1), 32'h01FF_FFFF);
 
-    // slices 2 and 3: four faults a window
+    // slices 2 and 3: four faults a window, offered with gaps
     for (int s = 2; s < SLICES; s++) begin
       foreach (plans[w]) begin
         for (int f = 0; f < 4; f++) begin
@@ -80,7 +113,9 @@
         end
       end
     end
+    load_gap_percent = 30;
     load_and_commit();
+    load_gap_percent = 0;
 
     // slice 0: bank of 6 faults drained, bank of 6 waiting
     for (int bank = 0; bank < 2; bank++) begin

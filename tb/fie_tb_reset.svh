@@ -131,6 +131,9 @@
       slice_faults[s].delete();
     end
 
+    // the first-cycle segment opened a window; close it before the next START
+    plans[0] = new(0);
+    run_window(plans[0], SIG_AFTER_SEGMENT);
     drain_records();
     check_records_done($sformatf("traffic round %0d", round));
     check_quiet_registers($sformatf("traffic round %0d", round));
@@ -174,6 +177,7 @@
                                       $urandom_range(0, 3), 0, 0, 64));
     end
     ready_mode = READY_RANDOM;
+    load_gap_percent = 20;
     repeated = 0;
     windows_done = 1'b0;
 

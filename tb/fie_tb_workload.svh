@@ -139,7 +139,6 @@
     check_register("RECORD_DROPS", ADDR_RECORD_DROPS, 0);
     check_latency_figure();
     print_throughput_figures();
-    $display("FIGURE cycles %0d", emu_cycle);
     $display("fie_tb: %0d windows, %0d entries loaded, %0d late flags expected from the probes",
              windows, loads_transferred, late_flags_expected);
   endtask
