@@ -23,8 +23,11 @@ check-flow:
 	$(MAKE) --no-print-directory test-floorplan-check
 	$(MAKE) --no-print-directory equiv-place-fie_slice
 
+# The top's synthesis times the partitions by their views, so both partitions
+# are built to their views first (about two minutes each).
 check-early: check-flow
-	$(MAKE) --no-print-directory synth-fie_observer synth-fie_top
+	$(MAKE) --no-print-directory views-fie_slice views-fie_observer
+	$(MAKE) --no-print-directory synth-fie_top
 	signoff run signoff/fie_slice.toml --early build/fie_slice/results/asap7/fie_slice/base/3_6_place_repair_timing.def --out $(CI_OUT)/early-fie_slice
-	signoff run signoff/fie_observer.toml --early build/fie_observer/synth/fie_observer.v --out $(CI_OUT)/early-fie_observer
+	signoff run signoff/fie_observer.toml --early build/fie_observer/results/asap7/fie_observer/base/3_6_place_repair_timing.def --out $(CI_OUT)/early-fie_observer
 	signoff run signoff/fie_top.toml --early build/fie_top/synth/fie_top.v --out $(CI_OUT)/early-fie_top
