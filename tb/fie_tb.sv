@@ -100,6 +100,7 @@ module fie_tb;
   `include "tb/fie_tb_review.svh"
   `include "tb/fie_tb_queue.svh"
   `include "tb/fie_tb_faults.svh"
+  `include "tb/fie_tb_overrides.svh"
   `include "tb/fie_tb_reset.svh"
   `include "tb/fie_tb_reset_sweep.svh"
 

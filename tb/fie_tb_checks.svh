@@ -264,6 +264,9 @@
             entry.expected = vector_segments.pop_front();
           end
         end else begin
+          if (override_watch) begin
+            note_overrides(seg_in_index, seg_in_step, seg_in_data);
+          end
           entry.expected = model.segment(seg_in_index, seg_in_step, seg_in_data);
           if (firing_watch) begin
             note_firing();

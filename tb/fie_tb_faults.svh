@@ -61,6 +61,7 @@
   // duration of 1023, rates 1, 16 and 255, one fault on copies 0, 4, 8 and 12 that must
   // fire in different cycles, and a fault longer than SLOTS. A second window runs at
   // steps from 0xFFF0, where start plus duration passes 16 bits, with slice 3 disabled.
+  // The stuck-at sweep follows.
   task automatic run_faults();
     window_plan long_plan;
     window_plan top_plan;
@@ -162,5 +163,8 @@
       fail($sformatf("bench error: %0d entries dropped in slice 1, 2 planned", model.drop_count[1]));
     end
     check_counters("faults");
+    check_latency_figure();
+
+    run_override_sweep();
     check_latency_figure();
   endtask

@@ -6,7 +6,8 @@ package fie_tb_plan_pkg;
   typedef enum int {
     DATA_RANDOM,
     DATA_ZERO,
-    DATA_ONES
+    DATA_ONES,
+    DATA_PAIRS
   } data_mode_t;
 
   class window_plan;
@@ -16,6 +17,10 @@ package fie_tb_plan_pkg;
     bit          shuffle;
     int          bubble_percent;
     data_mode_t  data_mode;
+
+    // DATA_PAIRS: every second segment carries the complement of the one before
+    logic [1023:0] pair_data;
+    bit            pair_second;
 
     // first segment sent with this step, for windows whose segments run past the strobes
     logic [15:0] step_offset;
@@ -35,6 +40,8 @@ package fie_tb_plan_pkg;
       shuffle = 1'b1;
       bubble_percent = 0;
       data_mode = DATA_RANDOM;
+      pair_data = '0;
+      pair_second = 1'b0;
       step_offset = '0;
       step_from = 0;
       step_to = step_count;
@@ -128,6 +135,17 @@ package fie_tb_plan_pkg;
       case (data_mode)
         DATA_ZERO: data = '0;
         DATA_ONES: data = '1;
+        DATA_PAIRS: begin
+          if (pair_second) begin
+            data = ~pair_data;
+          end else begin
+            for (int i = 0; i < 32; i++) begin
+              data[32 * i +: 32] = $urandom();
+            end
+            pair_data = data;
+          end
+          pair_second = !pair_second;
+        end
         default: begin
           for (int i = 0; i < 32; i++) begin
             data[32 * i +: 32] = $urandom();
