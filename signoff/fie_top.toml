@@ -3,7 +3,7 @@ design = "designs/fie_top.json"
 
 [files]
 synth = "build/fie_top/synth/fie_top.v"
-def = "build/fie_top/results/asap7/fie_top/base/3_6_place_repair_timing.def"
+def = "build/fie_top/final/fie_top.def"
 gds = "build/fie_top/final/fie_top.gds"
 
 [[mode]]
@@ -33,10 +33,10 @@ gds = "build/fie_observer/final/fie_observer.gds"
 lib = { slow = "build/fie_observer/views/fie_observer_slow.lib", typical = "build/fie_observer/views/fie_observer_typical.lib", fast = "build/fie_observer/views/fie_observer_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0, "u_observer/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the lockup latch are added after the floorplan and stitched after global placement"
+reason = "scan flops and the lockup latch are added after the floorplan and stitched after global placement; the partitions' scan inputs then take the top's chains"
 
 [[allow]]
 what = "latch"
@@ -57,5 +57,27 @@ reason = "each raw reset pin feeds only the two-stage synchronizer of its own do
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.*"]
-reason = "the register-port request and acknowledge cross through two-stage synchronizers"
+from = ["u_register_port.request"]
+reason = "the register-port request enters clk_emu through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_control.acknowledge"]
+reason = "the acknowledge returns to clk_reg through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_hub_n"]
+reason = "the reset state of the clk_emu domain reaches clk_reg through a two-stage synchronizer, which holds reg_ack low during a clk_emu reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_we", "u_register_port.access_addr*", "u_register_port.access_wdata*"]
+to = ["u_register_control.held_*"]
+reason = "address and write data stay still under the handshake; the held registers take them behind a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_control.read_data*"]
+to = ["u_register_port.read_fresh*"]
+reason = "read data stays still until the request falls; reg_rdata's fresh copy takes it behind a clock gate enabled by the synchronized acknowledge"

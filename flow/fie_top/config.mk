@@ -24,12 +24,18 @@ export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fie_slice_slow.lib $(PARTITION_VIEWS
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/fie_slice_fast.lib $(PARTITION_VIEWS)/fie_observer_fast.lib
 
-# Cells kept out, as in the partitions. The platform sets this list itself, so it must reach the flow
-# on make's command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+# Cells kept out, as in the partitions, but for the HB delay cells. Every input port needs 40 to 50 ps
+# of hold delay at the fast corner against the mean clock arrival, and in plain buffers that came to
+# 11,940 cells, which filled the 8 um columns beside the partitions until global routing overflowed.
+# The platform sets this list itself, so it must reach the flow on make's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* \
+  ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
-# Floorplan: in um from the die edge to the partitions, and between them
-export FIE_TOP_COLUMN = 8.0
+# Floorplan: in um from the die edge to the partitions, and between them. The columns are 10 um, over the
+# 6 to 8 um first planned: at 8 um the west column beside slice 2 had 604 tracks for 609 nets that must
+# leave it north or south (register bus, queue load, step and index to the stage-1 copies).
+export FIE_TOP_COLUMN = 10.0
 export FIE_TOP_NORTH_STRIP = 15.0
 export FIE_TOP_SOUTH_STRIP = 7.0
 export FIE_TOP_CHANNEL = 10.0
@@ -37,20 +43,57 @@ export FIE_TOP_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FIE_TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FIE_TOP_FLOW)/post_floorplan.tcl
 export FIE_SCAN_SWAP = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+export FIE_TOP_LAYOUT_SETTINGS = $(PROJECT_DIR)/tools/fie_top_layout_settings.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# The stock halo of 10 um round each macro would take the whole of the columns and channels, and the
+# placer then crowded the top's cells into what was left (84.7% of the free rows against 24.8%), so that
+# the west column could not carry its wires. 1 um keeps the partitions' pins reachable.
+export MACRO_PLACE_HALO = 1 1
 
 # Power grid; M8 and M9 carry only power
 export PDN_TCL = $(FIE_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(FIE_TOP_FLOW)/power_sources.tcl
 export LAYER_PARASITICS_FILE = $(FIE_TOP_FLOW)/parasitics.tcl
+export FIE_TOP_ESTIMATES = $(PROJECT_DIR)/tools/fie_top_estimates.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FIE_TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FIE_TOP_FLOW)/global_place_post.tcl
+export FIE_TOP_REPEATER = BUFx6f_ASAP7_75t_L
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FIE_TOP_FLOW)/dont_use.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree: BUFx12 cells with the skew bounded, since the tree builder otherwise spends skew on slack
+# and the port registers drift from the mean. The builder takes each partition's own insertion delay from
+# its Liberty view, so the top's registers are balanced to the partitions' registers. Leaf clusters of
+# up to 40 sinks within 40 um take a level out of the trunks to the partitions, about 40 ps of latency
+# at the slow corner that every port path and every hold check at the ports pays for in derate. Timing
+# repair waits for the hook, behind a second read of the constraints, because the port delays count
+# from the built tree.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20 -sink_clustering_size 40 -sink_clustering_max_diameter 40
+export POST_CTS_TCL = $(FIE_TOP_FLOW)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FIE_SDC_FILE = $(SDC_FILE)
+
+# In scan shift clk_reg is timed against clk_emu, so its root is delayed by these buffers until its mean
+# arrival lies within this many ps of clk_emu's at the fast corner
+export FIE_TOP_CLOCK_DELAY = BUFx4f_ASAP7_75t_L
+export FIE_TOP_CLOCK_GAP = 8
+
+# Hold is repaired at the fast corner with 10 ps in hand, as in the partitions
+export HOLD_SLACK_MARGIN = 10
+
+# Routing. Timing repair on the global routes is the hook's, which repairs slew again behind the hold
+# buffers.
+export FASTROUTE_TCL = $(FIE_TOP_FLOW)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FIE_TOP_FLOW)/global_route_post.tcl
+
+# Final layout: the partitions' own GDS goes into the top's
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fie_slice/final/fie_slice.gds $(PROJECT_DIR)/build/fie_observer/final/fie_observer.gds

@@ -6,3 +6,6 @@
 # latitude; the queue-load copies stay near the load buffer, on paths with ample slack.
 source $::env(FIE_TOP_FLOW)/floorplan.tcl
 source $::env(FIE_SCAN_SWAP)
+
+# Settings of the layout tool that later stages keep in the database
+source $::env(FIE_TOP_LAYOUT_SETTINGS)

@@ -200,8 +200,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set from [$entry getNet]
     $entry disconnect
 
-    # The clk_reg segment heads chain 0. Its lockup latch, open while clk_reg is low, holds the last
-    # clk_reg bit through the high phase, so the clk_emu flop behind it may clock up to half a cycle late.
+    # Chain 0 takes the clk_reg segment in the middle of its first clk_emu flops, ahead of the first
+    # partition. The segment does not head the chain: scan_in[0] lies on the south edge, and its long path
+    # to the north strip would then cross into clk_reg, whose capture ignores the tree while the port's
+    # budget counts from the later clk_emu tree. Nor does the lockup latch feed the partition itself,
+    # because a crossing into a partition pin can't be seen to reach only scan inputs. The clk_emu flop
+    # ahead of the segment needs no latch: clk_reg is timed against clk_emu only in shift, where its root
+    # is delayed to the same arrival. The lockup latch behind the segment, open while clk_reg is low,
+    # holds the last clk_reg bit through the high phase, so the clk_emu flop behind it may clock up to
+    # half a cycle late.
+    set flops $piece($index,$chain)
+    set split [llength $flops]
+    if {$index == 0 && $chain == 0 && [llength $reg_segment]} {
+      set split [expr {[llength $flops] / 2}]
+    }
+    set head [lrange $flops 0 [expr {$split - 1}]]
+    set tail [lrange $flops $split end]
+    set from [thread $from $head]
+    set parity [list_flops $report $head $parity]
+    incr count [llength $head]
+
     if {$index == 0 && $chain == 0 && [llength $reg_segment]} {
       set from [thread $from $reg_segment]
       set parity [list_flops $report $reg_segment $parity]
@@ -216,11 +234,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setLocation [$box xMin] [$box yMin]
       $latch setPlacementStatus PLACED
       puts $report "  scan_lockup_clk_reg $parity"
+
+      set from [thread $from $tail]
+      set parity [list_flops $report $tail $parity]
+      incr count [llength $tail]
     }
 
-    set from [thread $from $piece($index,$chain)]
-    set parity [list_flops $report $piece($index,$chain) $parity]
-    incr count [llength $piece($index,$chain)]
     $entry connect $from
     puts $report "  [$partition getName] chain $chain"
     set parity 0

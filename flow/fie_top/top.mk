@@ -1,40 +1,30 @@
-# fie_top through placement, in build/fie_top; included after the partitions' rules, whose variables it uses
+# fie_top from synthesis to its final layout and flat timing, in build/fie_top; included after the
+# partitions' rules, whose variables it uses
 
 TOP_BUILD := $(PROJECT_DIR)/build/fie_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/fie_top/base
 TOP_VIEWS := $(TOP_BUILD)/views
 PARTITIONS := fie_slice fie_observer
 
-# Partition views. The partition flow writes its own abstract and one Liberty view per corner into
-# build/PARTITION/views; until it has, interim views are made here from its placed database.
-partition_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
+# Partition views: the abstract and one Liberty view per corner, from the partition flow. The partition
+# writes its final layout and then its views, so a copy is taken only while the abstract's outline
+# matches the final DEF, and all four files are copied together.
 partition_views = $(PROJECT_DIR)/build/$(1)/views
-partition_final = $(wildcard $(call partition_views,$(1))/$(1).lef)
+partition_def = $(PROJECT_DIR)/build/$(1)/final/$(1).def
 VIEW_CORNERS := slow typical fast
-TOP_VIEW_FILES := $(foreach p,$(PARTITIONS),$(TOP_VIEWS)/$(p).lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/$(p)_$(c).lib))
+partition_view_files = $(1).lef $(foreach c,$(VIEW_CORNERS),$(1)_$(c).lib)
+TOP_VIEW_FILES := $(foreach p,$(PARTITIONS),$(addprefix $(TOP_VIEWS)/,$(call partition_view_files,$(p))))
 
 define partition_view_rules
 # $(1): partition
-ifneq ($(call partition_final,$(1)),)
-$(TOP_VIEWS)/$(1).lef: $(call partition_views,$(1))/$(1).lef
-	mkdir -p $$(dir $$@)
-	cp $$< $$@
-$(TOP_VIEWS)/$(1)_%.lib: $(call partition_views,$(1))/$(1)_%.lib
-	mkdir -p $$(dir $$@)
-	cp $$< $$@
-else
-$(TOP_VIEWS)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/$(1)_$(c).lib): \
-    $(call partition_results,$(1))/3_6_place_repair_timing.odb $(PROJECT_DIR)/constraints/$(1).sdc \
-    $(PROJECT_DIR)/flow/fie_top/partition_view.tcl
+$(addprefix $(TOP_VIEWS)/,$(call partition_view_files,$(1))) &: \
+    $(addprefix $(call partition_views,$(1))/,$(call partition_view_files,$(1))) $(call partition_def,$(1))
+	@lef=$$$$(awk '/^ *SIZE/ {print $$$$2 * 1000, $$$$4 * 1000; exit}' $(call partition_views,$(1))/$(1).lef); \
+	def=$$$$(awk '/^DIEAREA/ {print $$$$7, $$$$8; exit}' $(call partition_def,$(1))); \
+	if [ "$$$$lef" != "$$$$def" ]; then \
+	  echo "$(1): abstract outline $$$$lef differs from the final DEF $$$$def; the partition is being rebuilt"; exit 1; fi
 	mkdir -p $(TOP_VIEWS)
-	sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/$(1).sdc > $(TOP_VIEWS)/$(1).sdc
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_DESIGN=$(1) VIEW_CORNER=$$$$corner VIEW_ODB=$$< VIEW_SDC=$(TOP_VIEWS)/$(1).sdc VIEW_DIR=$(TOP_VIEWS) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FIE_TOP_FLOW=$(PROJECT_DIR)/flow/fie_top FIE_MODE=func \
-	  $(PNR_EXE) -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/fie_top/partition_view.tcl \
-	    > $(TOP_VIEWS)/$(1)_$$$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1)_$$$$corner.log; exit 1; }; \
-	done
-endif
+	cp $(addprefix $(call partition_views,$(1))/,$(call partition_view_files,$(1))) $(TOP_VIEWS)/
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call partition_view_rules,$(p))))
@@ -71,7 +61,36 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/fie_top.sdc
 	mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: views-fie_top synth-fie_top floorplan-fie_top place-fie_top clean-fie_top
+# Later stages go on from the database of the stage before. The stock tree step starts from 3_place.odb,
+# which the flow would copy from detailed placement without its timing repair, so the repaired placement
+# is put there instead. A changed hook clears the stages from the first that it touches.
+TOP_PLACED := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_STAGE_FLOW = $(TOP_FLOW) -o $(TOP_RESULTS)/3_place.odb
+TOP_CTS_HOOKS := $(PROJECT_DIR)/flow/fie_top/clock_tree_post.tcl $(PROJECT_DIR)/flow/fie_top/global_route_post.tcl
+TOP_PLACE_SETTINGS := $(filter-out $(TOP_CTS_HOOKS) %/flat_timing.tcl %/power_sources.toml, \
+  $(wildcard $(PROJECT_DIR)/flow/fie_top/*)) $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(wildcard $(PROJECT_DIR)/tools/fie_top_*.tcl) \
+  $(PROJECT_DIR)/constraints/fie_top.sdc
+
+$(TOP_BUILD)/flow_settings.stamp: $(TOP_PLACE_SETTINGS)
+	rm -f $(TOP_RESULTS)/[23456]_*
+	mkdir -p $(dir $@)
+	touch $@
+
+$(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_VIEW_FILES) $(TOP_BUILD)/flow_settings.stamp
+	$(TOP_FLOW) place_repair_timing
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/fie_top/place_checks.tcl RUN_LOG_NAME_STEM=3_7_place_checks
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_PLACED)
+	rm -f $(TOP_RESULTS)/[456]_*
+	cp $< $@
+
+$(TOP_BUILD)/cts_settings.stamp: $(TOP_CTS_HOOKS) $(TOP_BUILD)/flow_settings.stamp
+	rm -f $(TOP_RESULTS)/[456]_*
+	mkdir -p $(dir $@)
+	touch $@
+
+.PHONY: views-fie_top synth-fie_top floorplan-fie_top place-fie_top cts-fie_top route-fie_top final-fie_top
+.PHONY: flat-timing clean-fie_top
 views-fie_top: $(TOP_VIEW_FILES)
 
 synth-fie_top: $(TOP_BUILD)/synth/fie_top.v
@@ -79,9 +98,34 @@ synth-fie_top: $(TOP_BUILD)/synth/fie_top.v
 floorplan-fie_top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_VIEW_FILES)
 	$(TOP_FLOW) floorplan
 
-place-fie_top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_VIEW_FILES)
-	$(TOP_FLOW) place_repair_timing
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/fie_top/place_checks.tcl RUN_LOG_NAME_STEM=3_7_place_checks
+place-fie_top: $(TOP_PLACED)
+
+cts-fie_top: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/cts_settings.stamp
+	$(TOP_STAGE_FLOW) cts
+
+route-fie_top: cts-fie_top
+	$(TOP_STAGE_FLOW) route
+
+# Final files under stable names, for sign-off and flat timing. The partitions' GDS is merged in.
+TOP_FINAL := $(TOP_BUILD)/final
+final-fie_top: route-fie_top
+	$(TOP_STAGE_FLOW) finish
+	mkdir -p $(TOP_FINAL)
+	for kind in odb def v sdc spef gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
+
+# Flat timing of the whole hierarchy from the final netlists and parasitics of every level, one session a
+# corner. A session that ends without its closing line counts as failed.
+STA_EXE ?= sta
+FLAT_CORNERS := slow fast
+flat-timing:
+	mkdir -p $(TOP_BUILD)/flat
+	status=0; for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_DIR=$(TOP_BUILD)/flat PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(STA_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_DIR)/flow/fie_top/flat_timing.tcl \
+	    > $(TOP_BUILD)/flat/$$corner.log 2>&1; \
+	  grep '^flat timing' $(TOP_BUILD)/flat/$$corner.log; \
+	  grep -q "^flat timing: $$corner corner met" $(TOP_BUILD)/flat/$$corner.log || status=1; \
+	done; exit $$status
 
 clean-fie_top:
 	rm -rf $(TOP_BUILD)
