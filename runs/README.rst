@@ -45,3 +45,30 @@ Each run has a short record beside this file.
      - not routed
      - not routed
      - 16,622, 53.5%
+   * - `partitions-hold <partitions-hold.rst>`_
+     - 5a13f78
+     - fie_slice
+     - GDS
+     - +232 ps / 0
+     - +9.3 ps (fast)
+     - 0
+     - 0
+     - 18,541, 49.8%
+   * - `partitions-hold <partitions-hold.rst>`_
+     - 5a13f78
+     - fie_observer
+     - GDS
+     - +317 ps / 0
+     - +9.7 ps (fast)
+     - 0
+     - 0
+     - 17,734, 53.5%
+   * - `signoff-1 <signoff-1.rst>`_
+     - f355f5f
+     - fie_slice, fie_observer
+     - whole sign-off
+     - +232 / +317 ps
+     - +9.3 / +9.7 ps
+     - 0
+     - 0 router, 0 deck
+     - as above
