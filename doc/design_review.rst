@@ -146,7 +146,8 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
        per slice between commits; a commit is a token ordered behind earlier
        entries; commits hold whole faults.
      - ``queue`` (the 256-entry limit, commits with and without a
-       waiting bank)
+       waiting bank); a LOAD_SELECT change with entries still in the load
+       buffer has no bench run yet
    * - S5
      - Seeds spaced evenly along the sequence can make two slots' top bytes
        linearly dependent, so their rate-1 firings coincide twice as often.
