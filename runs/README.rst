@@ -72,3 +72,12 @@ Each run has a short record beside this file.
      - 0
      - 0 router, 0 deck
      - as above
+   * - whole sign-off of the top
+     - a43e333
+     - fie_top
+     - whole sign-off, GDS
+     - +114 ps / 0
+     - +8.5 ps (fast)
+     - 0
+     - 0 router; no judged deck marker
+     - 31,706 top cells, 23.6% of the top's rows
