@@ -121,7 +121,23 @@ where, over the copy's active slots that act in this cycle,
 - flip is the OR of the bit masks of single-cycle and intermittent flip slots,
   applied after forcing.
 
-A slot's bit mask has the one bit that its entry names.
+A slot's bit mask has the one bit that its entry names, with one exception
+in the final RTL drop (see `Burst flips`_).
+
+Burst flips
+~~~~~~~~~~~
+
+The final RTL drop adds adjacent multi-bit upsets. A copy takes the burst
+width from its slice's SLICE_CONFIG.BURST at the moment its fault's first
+entry is loaded into a slot, and keeps it until the copy is next loaded.
+Every flip slot of that fault (models 2 and 3) then has a mask of BURST + 1
+adjacent bits, from the entry's bit upward. A burst that would pass bit 63
+ends there, so a 4-bit burst from bit 62 flips bits 62 and 63 only. Stuck-at
+slots keep their one-bit mask. For example, with BURST = 2 an entry for bit 9
+flips bits 9, 10 and 11 whenever it acts. A change of BURST affects only
+faults whose first entry is loaded after it.
+
+In the base revision BURST reads 0 and every mask has one bit.
 
 When a slot acts
 ----------------
@@ -424,7 +440,9 @@ Result record
      - At least one alarm mismatch.
    * - 7:6
      - burst
-     - Burst width of the fault's flips; always 0 in the base revision.
+     - BURST that the fault was loaded with, if at least one of its
+       flip entries (model 2 or 3) was loaded into a slot, and 0 otherwise.
+       Always 0 in the base revision.
    * - 5:0
      - reserved
      - 0.
@@ -543,7 +561,9 @@ Top, 0x0000 to 0x00FF
    * - 0x0000
      - ID
      - RO
-     - 0x52460001 in the base revision.
+     - 0x52460001 in both revisions. A host tells the final RTL drop
+       from the base revision by writing SLICE_CONFIG.BURST and reading it
+       back.
    * - 0x0001
      - STATUS
      - RO
@@ -594,7 +614,9 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
      - SLICE_CONFIG
      - RW
      - bit 0 INJECT_ENABLE, reset 1: slots act only while it is 1. bits 5:4
-       are reserved for the final RTL drop and read 0.
+       BURST, reset 0, final RTL drop only: a flip acts on BURST + 1
+       adjacent bits. In the base revision these bits are ignored and
+       read 0.
    * - 0x02
      - DROP_COUNT
      - RO
@@ -640,6 +662,12 @@ Observer, 0x2000 to 0x20FF
      - HISTOGRAM
      - RO
      - Bin 0 to 31 of the detection latency, modulo 2^32.
+   * - 0x40 to 0x42
+     - BURST_COUNT
+     - RO
+     - Final RTL drop: records with burst 1, 2 and 3 (2-, 3- and 4-bit
+       bursts), modulo 2^32. CLEAR clears them. They read 0 in the base
+       revision.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -648,5 +676,7 @@ Where requests meet
   not counted.
 - A read of a counter in the cycle it changes returns either value.
 - A write to SLICE_CONFIG during traffic takes effect between two segments;
-  segments within 8 cycles of its reg_ack may see either setting.
+  segments within 8 cycles of its reg_ack may see either setting. A new
+  BURST is taken by faults whose first entry is loaded after its reg_ack; a
+  fault loaded while the write is in progress may take either width.
 - START during a window retires every slot of every slice without records.
