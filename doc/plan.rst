@@ -322,12 +322,20 @@ fan out within its band and only index and step run the full height.
 Die
 ~~~
 
-The die is the partition stack plus the top's own areas: a west column of
-6 to 8 um (port registers, stage-1 replicas and the step counter), an east
-column of the same width (output port registers and the result path), a north
-strip of about 15 um (register port and clk_reg domain), and channels of 10 um
-(12 um at most) between partitions, which hold the rb_, win_end and obs_
-pipeline registers and repeaters. That gives about 82 x 585 um.
+The die is the partition stack plus the top's own areas: a west column
+(port registers, stage-1 replicas and the step counter), an east column of the
+same width (output port registers and the result path), a north strip of
+15 um (register port and clk_reg domain), a south strip of 7 um (scan ports),
+and channels between partitions, which hold the rb_, win_end and obs_
+pipeline registers and repeaters. The first cut took columns of 6 to 8 um and
+came to about 82 x 585 um.
+
+The top's floorplan script derives the die from the partitions' own outlines,
+so it follows them. The columns are 10 um, because at 8 um the west column
+beside slice 2 had 604 tracks for 609 nets that must leave it north or south.
+With channels of 10 um (12 um at most) the die is 92.88 x 629.91 um. The
+partitions stand on the site and track grid of the top, so that every
+partition pin meets a track, with a halo of 1 um.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -373,7 +381,12 @@ clk_emu enters mid-west. The top builds a trunk to each partition's clock pin,
 at the middle of its west edge, and balances its own port registers to the
 partitions' registers, allowing each partition about 250 ps of insertion
 delay. Port registers lie within 5% of the period (50 ps) of their level's
-mean arrival. clk_reg reaches only the north strip.
+mean arrival. clk_reg reaches only the north strip. Its tree is about 200 ps
+shorter than clk_emu's at the slow corner, so delay buffers at its root bring
+its mean arrival to within 8 ps of clk_emu's at the fast corner.
+The two clocks are asynchronous in operation, but the tester runs them in step
+in scan shift, and the paths from clk_reg into clk_emu then hold without delay
+cells of their own.
 
 Ports
 ~~~~~
