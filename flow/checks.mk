@@ -165,5 +165,22 @@ test-targets:
 	done < $(TARGET_CASES)/expected_misses.txt
 	@echo "test-targets: every case was reported"
 
+# Layout pictures for the documents; doc/pictures holds copies of them
+PICTURE_DIR := $(PROJECT_DIR)/build/pictures
+picture_width = $(if $(filter fie_top,$(1)),160,360)
+.PHONY: pictures
+pictures: $(addprefix $(PICTURE_DIR)/,$(addsuffix .png,$(CHECK_LEVELS)))
+define picture_rule
+# $(1): level
+$(PICTURE_DIR)/$(1).png: $(PROJECT_DIR)/build/$(1)/final/$(1).def $(PROJECT_DIR)/scripts/layout_picture.tcl
+	mkdir -p $$(dir $$@)
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(if $(filter fie_top,$(1)),$(CHECK_PARTITION_LEFS))" DEF=$$< PNG=$$@ \
+	  WIDTH=$(call picture_width,$(1)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(PROJECT_DIR)/scripts/layout_picture.tcl \
+	  > $(PICTURE_DIR)/$(1).log 2>&1 || { tail -20 $(PICTURE_DIR)/$(1).log; exit 1; }
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call picture_rule,$(level))))
+
 clean-checks:
 	rm -rf $(CHECKS_DIR)

@@ -72,8 +72,8 @@ Each run has a short record beside this file.
      - 0
      - 0 router, 0 deck
      - as above
-   * - whole sign-off of the top
-     - a43e333
+   * - `signoff-top <signoff-top.rst>`_
+     - 82073e2
      - fie_top
      - whole sign-off, GDS
      - +114 ps / 0

@@ -33,3 +33,21 @@ fie_slice,setup_slack_ns,0.232301
 fie_slice,synth_cells,15719
 fie_slice,timed_endpoints,22010
 fie_slice,wire_length_um,118353
+fie_top,bench_cycles,22873
+fie_top,bench_records_per_cycle,1
+fie_top,bench_refills_per_slice_cycle,1
+fie_top,bench_seg_bits_per_cycle,1024
+fie_top,bench_seg_latency_cycles,7
+fie_top,cell_area_um2,3984.51
+fie_top,core_area_um2,57726.6
+fie_top,die_area_um2,58506
+fie_top,excepted_endpoints,176
+fie_top,exceptions,8
+fie_top,hold_slack_ns,0.008461
+fie_top,max_delays_ns,1
+fie_top,period_ns,1
+fie_top,power_mw,102.18
+fie_top,setup_slack_ns,0.114083
+fie_top,synth_cells,11522
+fie_top,timed_endpoints,30566
+fie_top,wire_length_um,356798
