@@ -23,6 +23,7 @@ LEF_FILES = [
 # layout is held to it less the growth that the clock tree and hold repair
 # bring after placement, as the routed partitions measured it.
 UTILIZATION_TOLERANCE = 2.5
+DROP_UTILIZATION = 55.0
 PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP)")
 SRAM_EAST_GAP_UM = 2.0
 SRAM_HALO_UM = 2.0
@@ -228,7 +229,7 @@ def macro_boxes(layout, masters):
     return boxes
 
 
-def check_utilization(layout, masters, target, final, report):
+def check_utilization(layout, masters, target, final, revision, report):
     x0, y0, x1, y1 = core_box(layout)
     macros = macro_boxes(layout, masters)
     free = (x1 - x0) * (y1 - y0) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros.values())
@@ -243,11 +244,21 @@ def check_utilization(layout, masters, target, final, report):
         if master["class"] != "BLOCK":
             cells += master["size"][0] * master["size"][1]
     utilization = 100.0 * cells / free
-    goal = target["utilization"] if final else target["utilization"] - target["growth"]
     stage = "final" if final else "placed"
+    figure = f"utilization {utilization:.1f}% (cells {cells:.0f} um2 over {free:.0f} um2)"
+
+    # The base lands near its own figure. The drop must fit the outline's 55%
+    # in its final netlist. The base's growth from placement predicts that only
+    # to about half a point (the drop's observer grew 3.8 points, the base's
+    # 4.3), so a placed drop is held to the 55% alone and the final layout
+    # decides.
+    if revision == "drop":
+        report.check(utilization <= DROP_UTILIZATION,
+                     f"{figure}, at most {DROP_UTILIZATION:.1f}% {stage} for the drop")
+        return
+    goal = target["utilization"] if final else target["utilization"] - target["growth"]
     report.check(abs(utilization - goal) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1f}% (cells {cells:.0f} um2 over {free:.0f} um2), "
-                 f"target {goal:.1f}% +- {UTILIZATION_TOLERANCE} {stage}")
+                 f"{figure}, target {goal:.1f}% +- {UTILIZATION_TOLERANCE} {stage}")
 
 
 def check_macros(layout, masters, count, report):
@@ -413,12 +424,12 @@ def check_scan(layout, masters, chains, report):
                      f"chains balanced: {min(lengths)} to {max(lengths)} flops")
 
 
-def run_checks(level, layout, masters, settings, final=False):
+def run_checks(level, layout, masters, settings, final=False, revision="base"):
     target = TARGETS[level]
     report = Report()
     print(f"{level}: floorplan and scan")
     check_settings(settings, report)
-    check_utilization(layout, masters, target, final, report)
+    check_utilization(layout, masters, target, final, revision, report)
     check_macros(layout, masters, target["macros"], report)
     check_pins(layout, masters, target["pins"], report)
     check_scan(layout, masters, int(settings.get("SCAN_CHAINS", "0")), report)
@@ -430,8 +441,10 @@ def run_checks(level, layout, masters, settings, final=False):
 def apply_case(case, layout, settings):
     """Edits of a case file, one per line: pin NAME edge EDGE | pin NAME layer LAYER |
     macro N orient ORIENT | macro N shift DX DY | net-drop INSTANCE PIN | setting NAME VALUE |
-    drop-cells FRACTION. Returns the message that the check must give."""
+    drop-cells FRACTION | copy-cells FRACTION | revision REVISION. Returns the message that the
+    check must give and the revision to check against."""
     expect = None
+    revision = "base"
     die = layout["die"]
     macros = sorted(name for name, entry in layout["components"].items()
                     if entry["master"].startswith("fakeram"))
@@ -472,6 +485,13 @@ def apply_case(case, layout, settings):
                     members.remove((words[1], words[2]))
         elif words[0] == "setting":
             settings[words[1]] = words[2]
+        elif words[0] == "copy-cells":
+            names = sorted(name for name, entry in layout["components"].items()
+                           if not entry["master"].startswith("fakeram"))
+            for name in names[: int(len(names) * float(words[1]))]:
+                layout["components"][name + "_copy"] = copy.deepcopy(layout["components"][name])
+        elif words[0] == "revision":
+            revision = words[1]
         elif words[0] == "drop-cells":
             names = sorted(name for name, entry in layout["components"].items()
                            if not entry["master"].startswith("fakeram"))
@@ -481,7 +501,7 @@ def apply_case(case, layout, settings):
             raise SystemExit(f"{case}: cannot read '{line.strip()}'")
     if expect is None:
         raise SystemExit(f"{case}: no 'expect' line")
-    return expect
+    return expect, revision
 
 
 # Each case file edits the good layout in one way, and the check must then
@@ -499,8 +519,8 @@ def run_cases(directory, level, layout, masters, settings):
         print(f"\n=== {case.name}")
         bad_layout = copy.deepcopy(layout)
         bad_settings = dict(settings)
-        expect = apply_case(case, bad_layout, bad_settings)
-        failures = run_checks(level, bad_layout, masters, bad_settings)
+        expect, revision = apply_case(case, bad_layout, bad_settings)
+        failures = run_checks(level, bad_layout, masters, bad_settings, revision=revision)
         caught = any(expect in failure for failure in failures if failure not in baseline)
         print(f"=== {case.name}: {'caught' if caught else 'MISSED'} ({expect})")
         missed += not caught
@@ -514,6 +534,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--final", action="store_true", help="the layout is the final one, not the placed one")
     parser.add_argument("--flow-config", required=True, help="the level's flow/LEVEL/config.mk")
+    parser.add_argument("--revision", choices=["base", "drop"], default="base",
+                        help="the utilization target of the base revision or of the final RTL drop")
     parser.add_argument("--cases", help="folder of bad-input cases, each of which must be caught")
     arguments = parser.parse_args()
 
@@ -527,7 +549,7 @@ def main():
 
     if arguments.cases:
         return run_cases(arguments.cases, arguments.level, layout, masters, settings)
-    failures = run_checks(arguments.level, layout, masters, settings, arguments.final)
+    failures = run_checks(arguments.level, layout, masters, settings, arguments.final, arguments.revision)
     print(f"{arguments.level}: {'passed' if not failures else f'{len(failures)} misses'}")
     return 1 if failures else 0
 
