@@ -6,9 +6,14 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 4
+# A layout repeats exactly only at the same thread count, so it is pinned.
+override NUM_CORES := 4
 SYNTH_EFFORT ?= medium
 PYTHON ?= python3
+
+# The revision that this checkout builds: base, or drop in the final RTL drop's
+# copy, which sets it on make's command line
+FIE_REVISION ?= base
 
 LEVELS := fie_slice fie_observer
 
@@ -103,7 +108,7 @@ place-$(1): $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $(PROJEC
 	$(MAKE) --no-print-directory check-floorplan-$(1)
 
 check-floorplan-$(1):
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(1) \
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(1) --revision $(FIE_REVISION) \
 	  --def $$($(1)_RESULTS)/3_6_place_repair_timing.def \
 	  --flow-config $(PROJECT_DIR)/flow/$(1)/config.mk
 
@@ -136,7 +141,7 @@ final-$(1): route-$(1)
 # The chains are stitched again after the clock tree, and utilization is a
 # target of the final netlist, so the final layout is checked too.
 check-final-$(1):
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(1) --final \
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(1) --final --revision $(FIE_REVISION) \
 	  --def $$($(1)_FINAL)/$(1).def \
 	  --flow-config $(PROJECT_DIR)/flow/$(1)/config.mk
 
@@ -180,3 +185,4 @@ test-floorplan-check:
 -include $(PROJECT_DIR)/flow/ci.mk
 -include $(PROJECT_DIR)/flow/checks.mk
 -include $(PROJECT_DIR)/flow/signoff.mk
+-include $(PROJECT_DIR)/flow/drop.mk

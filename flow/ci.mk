@@ -1,11 +1,12 @@
-# The landing check: specification data, model, bench, the slice's flow through
-# placement with its equivalence proof, and the early sign-off of every level.
+# The landing check: specification data, model, bench of both revisions, the
+# slice's flow through placement with its equivalence proof, and the early
+# sign-off of every level.
 
 CI_OUT := $(PROJECT_DIR)/build/ci
 
-.PHONY: check check-model check-own check-bench check-flow check-early
+.PHONY: check check-model check-own check-bench check-drop check-flow check-early
 
-check: check-model check-own check-bench check-flow check-early
+check: check-model check-own check-bench check-drop check-flow check-early
 
 check-model:
 	$(PYTHON) scripts/seeds.py --check > /dev/null
@@ -17,6 +18,9 @@ check-own:
 
 check-bench:
 	signoff run signoff/fie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
+
+check-drop:
+	$(MAKE) --no-print-directory drop-bench
 
 check-flow:
 	$(MAKE) --no-print-directory place-fie_slice

@@ -1,12 +1,12 @@
-# Every level from a clean checkout to GDS, then sign-off at each level and the
-# project's own checks. One whole sign-off runs at a time, partitions first,
-# because the top's check 'levels' reads their runs.
+# Every level of both revisions from a clean checkout to GDS, then sign-off at
+# each level and the project's own checks. One whole sign-off runs at a time,
+# partitions first, because the top's check 'levels' reads their runs.
 
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 
 .PHONY: signoff signoff-build signoff-fie_slice signoff-fie_observer signoff-fie_top signoff-own
 
-signoff: signoff-fie_top signoff-own
+signoff: signoff-fie_top signoff-own drop-signoff
 
 signoff-build:
 	$(MAKE) --no-print-directory final-fie_slice views-fie_slice

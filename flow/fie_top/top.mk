@@ -6,6 +6,10 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/fie_top/base
 TOP_VIEWS := $(TOP_BUILD)/views
 PARTITIONS := fie_slice fie_observer
 
+# A layout repeats exactly only at the same thread count, so the top's is
+# pinned, as the partitions' is (NUM_CORES, 4).
+TOP_NUM_CORES := 8
+
 # Partition views: the abstract and one Liberty view per corner, from the partition flow. The partition
 # writes its final layout and then its views, so a copy is taken only while the abstract's outline
 # matches the final DEF, and all four files are copied together.
@@ -40,7 +44,7 @@ $(TOP_BUILD)/synth/fie_top.v: SYNTH_SCRIPT = $(PROJECT_DIR)/tools/fie_top_synth.
 $(TOP_BUILD)/synth/fie_top.v: export DESIGN_NAME = fie_top
 $(TOP_BUILD)/synth/fie_top.v: export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_BUILD)/synth/fie_top.v: export SYNTH_DIR = $(TOP_BUILD)/synth
-$(TOP_BUILD)/synth/fie_top.v: export NUM_CORES := $(NUM_CORES)
+$(TOP_BUILD)/synth/fie_top.v: export NUM_CORES := $(TOP_NUM_CORES)
 $(TOP_BUILD)/synth/fie_top.v: export RTL_FILES = $(TOP_RTL)
 $(TOP_BUILD)/synth/fie_top.v: export SDC_FILE = $(PROJECT_DIR)/constraints/fie_top.sdc
 $(TOP_BUILD)/synth/fie_top.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
@@ -51,7 +55,7 @@ $(TOP_BUILD)/synth/fie_top.v: export PARTITION_LEFS = $(foreach p,$(PARTITIONS),
 # Layout flow. It takes the netlist and constraints as its synthesis results. Make is told that the step
 # ahead of them is done, not the results themselves, so that a new netlist still reruns every later step.
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/fie_top/config.mk WORK_HOME=$(TOP_BUILD) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+  NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
   -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/fie_top.v

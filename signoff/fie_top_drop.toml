@@ -1,0 +1,94 @@
+include = ["signoff/fie_top.limits.toml", "flow/fie_top/power_sources.toml"]
+name = "fie_top-drop"
+design = "designs/fie_top_drop.json"
+
+[files]
+synth = "build/drop/src/build/fie_top/synth/fie_top.v"
+def = "build/drop/src/build/fie_top/final/fie_top.def"
+gds = "build/drop/src/build/fie_top/final/fie_top.gds"
+
+# The drop is laid out again from its own netlist inside the base revision's
+# outline, so the die, the core, the ports and every pin's shape, layer and
+# edge order must equal the base layout's.
+[frozen]
+start = "build/fie_top/final/fie_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final RTL drop keeps the outline, ports and pin positions of the base revision"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fie_top.sdc"]
+vars = { FIE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fie_top.sdc"]
+vars = { FIE_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fie_slice"
+lef = "build/drop/src/build/fie_slice/views/fie_slice.lef"
+report = "build/signoff/fie_slice-drop/report.json"
+gds = "build/drop/src/build/fie_slice/final/fie_slice.gds"
+lib = { slow = "build/drop/src/build/fie_slice/views/fie_slice_slow.lib", typical = "build/drop/src/build/fie_slice/views/fie_slice_typical.lib", fast = "build/drop/src/build/fie_slice/views/fie_slice_fast.lib" }
+
+[[macro]]
+name = "fie_observer"
+lef = "build/drop/src/build/fie_observer/views/fie_observer.lef"
+report = "build/signoff/fie_observer-drop/report.json"
+gds = "build/drop/src/build/fie_observer/final/fie_observer.gds"
+lib = { slow = "build/drop/src/build/fie_observer/views/fie_observer_slow.lib", typical = "build/drop/src/build/fie_observer/views/fie_observer_typical.lib", fast = "build/drop/src/build/fie_observer/views/fie_observer_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0, "u_observer/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the lockup latch are added after the floorplan and stitched after global placement; the partitions' scan inputs then take the top's chains"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "the lockup latch between the clk_reg chain segment and the clk_emu flops of chain 0"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_emu_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each raw reset pin feeds only the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "the register-port request enters clk_emu through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_control.acknowledge"]
+reason = "the acknowledge returns to clk_reg through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_hub_n"]
+reason = "the reset state of the clk_emu domain reaches clk_reg through a two-stage synchronizer, which holds reg_ack low during a clk_emu reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_we", "u_register_port.access_addr*", "u_register_port.access_wdata*"]
+to = ["u_register_control.held_*"]
+reason = "address and write data stay still under the handshake; the held registers take them behind a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_control.read_data*"]
+to = ["u_register_port.read_fresh*"]
+reason = "read data stays still until the request falls; reg_rdata's fresh copy takes it behind a clock gate enabled by the synchronized acknowledge"
