@@ -32,8 +32,9 @@ drop-partitions: drop-src
 	tail -n 3 $(PROJECT_DIR)/build/drop/fie_slice.log $(PROJECT_DIR)/build/drop/fie_observer.log; \
 	[ $$slice -eq 0 ] && [ $$observer -eq 0 ]
 
+# The drop's top is finished by the slew ECO on its routed database
 drop-build: drop-partitions
-	$(DROP_MAKE) final-fie_top
+	$(DROP_MAKE) eco-fie_top
 
 # The frozen table of each drop configuration compares with the base layout,
 # which is built first.

@@ -71,7 +71,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/fie_top.sdc
 TOP_PLACED := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_STAGE_FLOW = $(TOP_FLOW) -o $(TOP_RESULTS)/3_place.odb
 TOP_CTS_HOOKS := $(PROJECT_DIR)/flow/fie_top/clock_tree_post.tcl $(PROJECT_DIR)/flow/fie_top/global_route_post.tcl
-TOP_PLACE_SETTINGS := $(filter-out $(TOP_CTS_HOOKS) %/flat_timing.tcl %/power_sources.toml, \
+TOP_PLACE_SETTINGS := $(filter-out $(TOP_CTS_HOOKS) %/flat_timing.tcl %/power_sources.toml %/eco_slew.tcl, \
   $(wildcard $(PROJECT_DIR)/flow/fie_top/*)) $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(wildcard $(PROJECT_DIR)/tools/fie_top_*.tcl) \
   $(PROJECT_DIR)/constraints/fie_top.sdc
 
@@ -116,6 +116,24 @@ final-fie_top: route-fie_top
 	$(TOP_STAGE_FLOW) finish
 	mkdir -p $(TOP_FINAL)
 	for kind in odb def v sdc spef gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
+
+# Slew repair by ECO on the routed top, in a flow variant of its own. Its finished files replace those
+# in build/fie_top/final, and the flow's own stay in build/fie_top/pre_eco. Only a layout that breaks
+# the slew limit after routing needs it, and a later final-fie_top puts the flow's files back.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/fie_top/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+.PHONY: eco-fie_top
+eco-fie_top: final-fie_top
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/[56]_*
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_eco_start.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_eco_start.sdc
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/fie_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew
+	cp $(TOP_ECO_RESULTS)/5_eco_start.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ECO_FLOW) -o $(TOP_ECO_RESULTS)/5_route.odb -o $(TOP_ECO_RESULTS)/5_route.sdc finish
+	rm -rf $(TOP_BUILD)/pre_eco
+	cp -r $(TOP_FINAL) $(TOP_BUILD)/pre_eco
+	for kind in odb def v sdc spef gds; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
 
 # Flat timing of the whole hierarchy from the final netlists and parasitics of every level, one session a
 # corner. A session that ends without its closing line counts as failed.
