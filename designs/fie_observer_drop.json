@@ -54,8 +54,8 @@
     "instance": "dut.u_observer",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=model_basic",
-      "+test=model_campaign",
+      "+test=model_basic +cases=build/drop/src/tests/cases/model",
+      "+test=model_campaign +cases=build/drop/src/tests/cases/model",
       "+test=windows +seed=2",
       "+test=records +seed=3",
       "+test=faults +seed=4",
@@ -64,10 +64,12 @@
       "+test=reset_reg +seed=7",
       "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_crossing +seed=9",
-      "+test=reset_crossing +seed=10 +reg_offset_ns=3.11"
+      "+test=burst +seed=10 +cases=build/drop/src/tests/cases/model"
     ],
     "timescale": "1ns/1ps",
-    "inc": []
+    "inc": [
+      "build/drop/src"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "build/drop/src/model/fie_model.py",

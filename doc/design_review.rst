@@ -156,3 +156,19 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
        independent in the same and neighbouring cycles.
      - ``tests/model`` (independence, and the check failing on a dependent
        pair)
+
+Concerns without a failing case
+-------------------------------
+
+The reviewers also raised concerns that they could not show with a failing
+case. Two of them concern the final RTL drop and were settled there:
+
+- A burst from bit 61 or higher runs past the segment. The specification ends
+  every burst at bit 63. The drop's ``burst`` run and
+  ``tests/model/test_burst.py`` check flips from bits 60 to 63 at every width.
+- The stage-4 reserve of 60 ps may be one or two gate levels short for the
+  burst decode. Each slot registers its burst reach when it is loaded, and
+  stage 3 registers its mask within its octet, so stage 4 gains about one
+  two-input level on 21 of the 64 bits of a copy. The placed slice has 520 ps
+  of setup slack into the stage-4 registers with the drop and 532 ps without
+  it (the place checks of each revision).

@@ -616,7 +616,8 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
      - bit 0 INJECT_ENABLE, reset 1: slots act only while it is 1. bits 5:4
        BURST, reset 0, final RTL drop only: a flip acts on BURST + 1
        adjacent bits. In the base revision these bits are ignored and
-       read 0.
+       read 0. A write sets every field, so a host that changes one field
+       writes the others back unchanged.
    * - 0x02
      - DROP_COUNT
      - RO
@@ -666,8 +667,8 @@ Observer, 0x2000 to 0x20FF
      - BURST_COUNT
      - RO
      - Final RTL drop: records with burst 1, 2 and 3 (2-, 3- and 4-bit
-       bursts), modulo 2^32. CLEAR clears them. They read 0 in the base
-       revision.
+       bursts), modulo 2^32. They count the same records as CLASS_COUNT,
+       and CLEAR clears them. They read 0 in the base revision.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

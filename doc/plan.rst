@@ -226,11 +226,17 @@ the final RTL drop.
 Final RTL drop
 --------------
 
-The drop adds a burst flip: with SLICE_CONFIG bits 5:4 (BURST_WIDTH) set to 1,
+The drop adds a burst flip: with SLICE_CONFIG bits 5:4 (BURST) set to 1,
 2 or 3, every flip slot inverts 2, 3 or 4 adjacent bits upward from its bit,
-clipped at bit 63. The slice reports the width of a fault that used it on
-obs_burst, and the observer counts records by burst width in three new
-read-only registers. Ports, pins, outline and latency are unchanged.
+clipped at bit 63. The slice reports on obs_burst the width of a fault that
+has a flip entry in a slot, and the observer counts records by burst width in
+three new read-only registers. Ports, pins, outline and latency are unchanged.
+
+The drop is a patch in ``eco/drop`` to a copy of the frozen project, built by
+the same scripts in the base outline and pins (``make drop-build``). Each
+slot registers its burst reach when it is loaded, and stage 3 registers the
+slot's mask within its octet, so stage 4 only ORs a few more terms on the
+lowest three bits of each octet and gains no register stage.
 
 Floorplan
 ---------
