@@ -186,3 +186,4 @@ test-floorplan-check:
 -include $(PROJECT_DIR)/flow/checks.mk
 -include $(PROJECT_DIR)/flow/signoff.mk
 -include $(PROJECT_DIR)/flow/drop.mk
+-include $(PROJECT_DIR)/flow/handoff.mk

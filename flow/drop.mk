@@ -6,7 +6,7 @@ DROP_STAGE := $(PROJECT_DIR)/build/drop/stage
 DROP_SRC := $(PROJECT_DIR)/build/drop/src
 DROP_MAKE = $(MAKE) --no-print-directory -C $(DROP_SRC) FIE_REVISION=drop
 
-.PHONY: drop-src drop-partitions drop-build drop-signoff drop-bench
+.PHONY: drop-src drop-partitions drop-build drop-signoff drop-bench drop-handoff
 .PHONY: drop-signoff-fie_slice drop-signoff-fie_observer drop-signoff-fie_top
 
 # The copy is laid out afresh and then synchronized by content, so that only
@@ -54,3 +54,7 @@ drop-signoff: drop-signoff-fie_top
 drop-bench: drop-src
 	$(DROP_MAKE) check-model
 	signoff run signoff/fie_top_drop.toml --only lock,design,bench,coverage,mutants --out $(PROJECT_DIR)/build/ci/bench-drop
+
+# The drop's hand-off views, in build/drop/src/build/handoff
+drop-handoff: drop-build
+	$(DROP_MAKE) handoff
