@@ -16,6 +16,23 @@ fie_observer,setup_slack_ns,0.316566
 fie_observer,synth_cells,13931
 fie_observer,timed_endpoints,19556
 fie_observer,wire_length_um,81705
+fie_observer-drop,bench_cycles,23658
+fie_observer-drop,bench_records_per_cycle,1
+fie_observer-drop,bench_refills_per_slice_cycle,1
+fie_observer-drop,bench_seg_bits_per_cycle,1024
+fie_observer-drop,bench_seg_latency_cycles,7
+fie_observer-drop,cell_area_um2,3000.81
+fie_observer-drop,core_area_um2,6954.95
+fie_observer-drop,die_area_um2,7329.95
+fie_observer-drop,excepted_endpoints,0
+fie_observer-drop,exceptions,2
+fie_observer-drop,hold_slack_ns,0.007657
+fie_observer-drop,period_ns,1
+fie_observer-drop,power_mw,14.5811
+fie_observer-drop,setup_slack_ns,0.312402
+fie_observer-drop,synth_cells,14486
+fie_observer-drop,timed_endpoints,20116
+fie_observer-drop,wire_length_um,83466.5
 fie_slice,bench_cycles,22873
 fie_slice,bench_records_per_cycle,1
 fie_slice,bench_refills_per_slice_cycle,1
@@ -33,6 +50,23 @@ fie_slice,setup_slack_ns,0.232301
 fie_slice,synth_cells,15719
 fie_slice,timed_endpoints,22010
 fie_slice,wire_length_um,118353
+fie_slice-drop,bench_cycles,23658
+fie_slice-drop,bench_records_per_cycle,1
+fie_slice-drop,bench_refills_per_slice_cycle,1
+fie_slice-drop,bench_seg_bits_per_cycle,1024
+fie_slice-drop,bench_seg_latency_cycles,7
+fie_slice-drop,cell_area_um2,3433.76
+fie_slice-drop,core_area_um2,7983.72
+fie_slice-drop,die_area_um2,8384.96
+fie_slice-drop,excepted_endpoints,0
+fie_slice-drop,exceptions,2
+fie_slice-drop,hold_slack_ns,0.009578
+fie_slice-drop,period_ns,1
+fie_slice-drop,power_mw,19.6083
+fie_slice-drop,setup_slack_ns,0.233614
+fie_slice-drop,synth_cells,16618
+fie_slice-drop,timed_endpoints,23114
+fie_slice-drop,wire_length_um,122275
 fie_top,bench_cycles,22873
 fie_top,bench_records_per_cycle,1
 fie_top,bench_refills_per_slice_cycle,1
@@ -51,3 +85,21 @@ fie_top,setup_slack_ns,0.114083
 fie_top,synth_cells,11522
 fie_top,timed_endpoints,30566
 fie_top,wire_length_um,356798
+fie_top-drop,bench_cycles,23658
+fie_top-drop,bench_records_per_cycle,1
+fie_top-drop,bench_refills_per_slice_cycle,1
+fie_top-drop,bench_seg_bits_per_cycle,1024
+fie_top-drop,bench_seg_latency_cycles,7
+fie_top-drop,cell_area_um2,3968.46
+fie_top-drop,core_area_um2,57726.6
+fie_top-drop,die_area_um2,58506
+fie_top-drop,excepted_endpoints,176
+fie_top-drop,exceptions,8
+fie_top-drop,hold_slack_ns,0.004418
+fie_top-drop,max_delays_ns,1
+fie_top-drop,period_ns,1
+fie_top-drop,power_mw,102.084
+fie_top-drop,setup_slack_ns,0.115948
+fie_top-drop,synth_cells,11530
+fie_top-drop,timed_endpoints,30582
+fie_top-drop,wire_length_um,356584
