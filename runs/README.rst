@@ -81,3 +81,12 @@ Each run has a short record beside this file.
      - 0
      - 0 router; no judged deck marker
      - 31,706 top cells, 23.6% of the top's rows
+   * - `drop-1 <drop-1.rst>`_
+     - 4b9c992
+     - fie_slice, fie_observer, fie_top (final RTL drop)
+     - whole sign-off, GDS; top by slew ECO
+     - +234 / +312 / +116 ps
+     - +9.6 / +7.7 / +4.4 ps (fast)
+     - 0
+     - 0 router; no judged deck marker
+     - 19,455, 52.7%; 18,020, 54.6%; 31,633 top cells
