@@ -90,3 +90,12 @@ Each run has a short record beside this file.
      - 0
      - 0 router; no judged deck marker
      - 19,455, 52.7%; 18,020, 54.6%; 31,633 top cells
+   * - `clean-signoff <clean-signoff.rst>`_
+     - b6a6f53
+     - every level of both revisions
+     - ``make signoff`` from a clean clone, GDS and whole sign-off
+     - as in signoff-1, signoff-top and drop-1
+     - as in signoff-1, signoff-top and drop-1
+     - 0
+     - 0 router; no judged deck marker
+     - as in signoff-1, signoff-top and drop-1

@@ -98,8 +98,11 @@ workload measured 7 cycles of latency. Flat timing::
 
 Open after this run: the slice's mutant check left two survivors in the
 drop's new mask merge (``fie_slice_copy.sv:161``, a force-value bit of one
-slot and octet stuck at 0 in copies 0 and 2), which no run shows at the
-outputs. The observer's new survivor is bit 15 of a burst counter's lower
+slot and octet stuck at 0 in copies 0 and 2), which no run showed at the
+outputs. Each needs an earlier slot forcing a bit while a later slot of the
+same copy has its bit in the same octet, and the sweeps placed a fault's
+slots 11 bits apart. The octet sweep added to the drop bench (commit b6a6f53)
+catches both (``clean-signoff``). The observer's new survivor is bit 15 of a burst counter's lower
 half, which only 32,768 records of one width would reach. The DRC deck ran
 on 126 of the top's 630 windows, and 242,058 markers in the 15 rules that
 stock blocks also break were not judged.
