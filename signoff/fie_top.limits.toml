@@ -84,3 +84,7 @@ min = 1.0
 [[goal]]
 figure = "bench_seg_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 57600
