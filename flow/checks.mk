@@ -149,20 +149,29 @@ $(CHECKS_DIR)/bench/workload.log: $(PROJECT_DIR)/designs/fie_top.json \
 targets: $(BENCH_LOG)
 	$(PYTHON) $(PROJECT_DIR)/scripts/targets.py \
 	  $(foreach level,fie_slice fie_observer,--partition $(level)=$(call level_def,$(level))) \
-	  --top $(call level_def,fie_top) $(addprefix --lef ,$(CELL_LEFS) $(CHECK_PARTITION_LEFS)) --bench-log $(BENCH_LOG)
+	  --top $(call level_def,fie_top) $(addprefix --lef ,$(CELL_LEFS) $(CHECK_PARTITION_LEFS)) --bench-log $(BENCH_LOG) \
+	  --revision $(FIE_REVISION)
 
-# Each case must be reported as a miss
+# Each case must be reported as a miss: in the base revision a partition
+# over 55%, and in the final netlist's revision one over and one far under
 TARGET_CASES := $(PROJECT_DIR)/tests/cases/targets
 test-targets:
 	mkdir -p $(CHECKS_DIR)/targets
 	if $(PYTHON) $(PROJECT_DIR)/scripts/targets.py --partition partition_case=$(TARGET_CASES)/partition.def \
 	    --top $(TARGET_CASES)/top.def --lef $(TARGET_CASES)/cells.lef --bench-log $(TARGET_CASES)/bench.log \
-	    > $(CHECKS_DIR)/targets/cases.log; then \
+	    --revision base > $(CHECKS_DIR)/targets/cases.log; then \
 	  echo "targets: the cases passed"; exit 1; fi
-	cat $(CHECKS_DIR)/targets/cases.log
+	if $(PYTHON) $(PROJECT_DIR)/scripts/targets.py --partition partition_case=$(TARGET_CASES)/partition.def \
+	    --partition partition_low=$(TARGET_CASES)/partition_low.def --lef $(TARGET_CASES)/cells.lef \
+	    --bench-log $(TARGET_CASES)/bench.log --revision drop > $(CHECKS_DIR)/targets/cases_drop.log; then \
+	  echo "targets: the final netlist's cases passed"; exit 1; fi
+	cat $(CHECKS_DIR)/targets/cases.log $(CHECKS_DIR)/targets/cases_drop.log
 	while read -r miss; do \
 	  grep -q "MISS  $$miss" $(CHECKS_DIR)/targets/cases.log || { echo "targets: not reported: $$miss"; exit 1; }; \
 	done < $(TARGET_CASES)/expected_misses.txt
+	while read -r miss; do \
+	  grep -q "MISS  $$miss" $(CHECKS_DIR)/targets/cases_drop.log || { echo "targets: not reported: $$miss"; exit 1; }; \
+	done < $(TARGET_CASES)/expected_misses_drop.txt
 	@echo "test-targets: every case was reported"
 
 # Layout pictures for the documents; doc/pictures holds copies of them

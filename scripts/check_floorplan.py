@@ -24,6 +24,7 @@ LEF_FILES = [
 # bring after placement, as the routed partitions measured it.
 UTILIZATION_TOLERANCE = 2.5
 DROP_UTILIZATION = 55.0
+DROP_TOLERANCE = 0.5
 PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP)")
 SRAM_EAST_GAP_UM = 2.0
 SRAM_HALO_UM = 2.0
@@ -32,7 +33,7 @@ SUPPLY_LAYER = "M6"
 
 TARGETS = {
     "fie_slice": {
-        "utilization": 50.0,
+        "utilization": 52.0,
         "growth": 2.7,
         "macros": 2,
         "pins": [
@@ -247,14 +248,18 @@ def check_utilization(layout, masters, target, final, revision, report):
     stage = "final" if final else "placed"
     figure = f"utilization {utilization:.1f}% (cells {cells:.0f} um2 over {free:.0f} um2)"
 
-    # The base lands near its own figure. The drop must fit the outline's 55%
-    # in its final netlist. The base's growth from placement predicts that only
-    # to about half a point (the drop's observer grew 3.8 points, the base's
-    # 4.3), so a placed drop is held to the 55% alone and the final layout
-    # decides.
+    # The base lands near its own figure. The drop is the final netlist, which
+    # fills the outline to 55% within half a point. The base's growth from
+    # placement predicts that only to about half a point (the drop's observer
+    # grew 3.8 points, the base's 4.3), so a placed drop is held under 55%
+    # alone and the final layout decides.
+    if revision == "drop" and final:
+        report.check(abs(utilization - DROP_UTILIZATION) <= DROP_TOLERANCE,
+                     f"{figure}, {DROP_UTILIZATION:.1f}% +- {DROP_TOLERANCE} final for the drop")
+        return
     if revision == "drop":
         report.check(utilization <= DROP_UTILIZATION,
-                     f"{figure}, at most {DROP_UTILIZATION:.1f}% {stage} for the drop")
+                     f"{figure}, at most {DROP_UTILIZATION:.1f}% placed for the drop")
         return
     goal = target["utilization"] if final else target["utilization"] - target["growth"]
     report.check(abs(utilization - goal) <= UTILIZATION_TOLERANCE,

@@ -5,8 +5,11 @@ import argparse
 import re
 import sys
 
-UTILIZATION_BASE = {"fie_slice": 50.0, "fie_observer": 53.5}
-UTILIZATION_MAX = 55.0
+# The final netlist, which is the final RTL drop's, fills each partition to
+# 55% of the core less the SRAMs, within half a point. The base revision holds
+# less logic in the same outline and is only held under the same 55%.
+UTILIZATION_TARGET = 55.0
+UTILIZATION_TOLERANCE = 0.5
 CHANNEL_MAX_UM = 12.0
 SLVT_SHARE_MAX = 32.0
 SEG_LATENCY_MAX = 7
@@ -116,7 +119,7 @@ def cell_figures(level, components, masters, report):
                   f"at most {SLVT_SHARE_MAX}% ({slvt} of {logic} cells)", logic > 0 and share <= SLVT_SHARE_MAX)
 
 
-def utilization(level, rows, components, masters, report):
+def utilization(level, rows, components, masters, revision, report):
     """Standard-cell area, taps included and fill left out, over the core area less the macros."""
     if not rows:
         report.error(f"{level}: the DEF has no rows")
@@ -133,10 +136,15 @@ def utilization(level, rows, components, masters, report):
         elif "SPACER" not in master["class"]:
             cells += master["size"][0] * master["size"][1]
     value = 100.0 * cells / (core - macros)
-    base = UTILIZATION_BASE.get(level)
-    text = f"at most {UTILIZATION_MAX}%" + (f", base target {base}%" if base else "")
-    report.figure(f"{level} utilization", f"{value:.1f}%",
-                  f"{text} ({cells:.0f} um2 over {core - macros:.0f} um2)", value <= UTILIZATION_MAX)
+    area = f"({cells:.0f} um2 over {core - macros:.0f} um2)"
+    if revision == "drop":
+        report.figure(f"{level} utilization", f"{value:.1f}%",
+                      f"{UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE}% in the final netlist {area}",
+                      abs(value - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE)
+    else:
+        report.figure(f"{level} utilization", f"{value:.1f}%",
+                      f"at most {UTILIZATION_TARGET}% in the base revision {area}",
+                      value <= UTILIZATION_TARGET)
 
 
 def channels(components, masters, report):
@@ -170,6 +178,8 @@ def main():
     parser.add_argument("--top", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--bench-log", required=True)
+    parser.add_argument("--revision", choices=["base", "drop"], required=True,
+                        help="base, or drop for the final netlist")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -179,7 +189,7 @@ def main():
             level, path = item.split("=", 1)
             print(f"{level}: {path}")
             rows, components = read_def(path)
-            utilization(level, rows, components, masters, report)
+            utilization(level, rows, components, masters, args.revision, report)
             cell_figures(level, components, masters, report)
         if args.top:
             print(f"fie_top: {args.top}")
