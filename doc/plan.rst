@@ -289,9 +289,11 @@ less the macros. With about 0.13 um2 per placed cell in ASAP7:
      - 2 x 16.72 x 42.0 um
      - 62 x 99 um
 
-The measured area replaced the first cut. After placement, clock tree, hold
-repair and routing, the final netlists need these cores to land on the base
-figures (run ``partitions-hold`` in ``runs/``):
+The measured area replaced the first cut. The outline is sized for the final
+netlist, which is the final RTL drop's: after placement, clock tree, hold
+repair and routing, the drop's cells fill each partition to 55% of its core
+less the SRAMs, and the base revision lands below that in the same outline
+(run ``outline-55`` in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -299,22 +301,29 @@ figures (run ``partitions-hold`` in ``runs/``):
    * - Partition
      - Core
      - Die
-     - Utilization, placed
-     - Utilization, final
+     - Utilization, base
+     - Utilization, drop
    * - fie_slice
-     - 70.74 x 112.86 um
-     - 72.90 x 115.02 um
-     - 47.2%
-     - 49.8%
+     - 69.39 x 110.70 um
+     - 71.55 x 112.86 um
+     - 52.1%
+     - 55.2%
    * - fie_observer
      - 65.88 x 105.57 um
      - 68.04 x 107.73 um
-     - 49.2%
      - 53.5%
+     - 54.6%
 
-With the drop's 8% more slice logic and 2.8% more observer logic, the final
-netlists come to about 53.8% and 55.0%, so the observer has no headroom left.
-Utilization here counts standard cells and taps, without fill and decap.
+The slice was first sized for the base at 50%, on the assumption that the
+drop adds 8% to 10% of slice logic. The drop's routed slice in that outline
+held 3,466 um2 of cells against the base's 3,276 um2, only 5.8% more, and
+landed at 52.7%. The slice core was therefore derived again from the drop's
+cell area: 3,466 / 0.55 = 6,302 um2 free plus 1,404 um2 of SRAM, at the same
+1.6:1 shape and 1.08 um margin, less one row, because the smaller outline
+routes with some 25 um2 less of repair. The base slice, with 5.8% less logic,
+then lands near 52% rather than 50%. The observer's drop adds 2.8% and lands
+at 54.6% in its first outline, which stays. Utilization here counts standard
+cells and taps, without fill and decap.
 
 The two SRAMs of a partition stand in one column 2 um inside its east edge,
 unrotated, with their pins (all on the macro's west side, on M4) facing the
@@ -339,7 +348,8 @@ came to about 82 x 585 um.
 The top's floorplan script derives the die from the partitions' own outlines,
 so it follows them. The columns are 10 um, because at 8 um the west column
 beside slice 2 had 604 tracks for 609 nets that must leave it north or south.
-With channels of 10 um (12 um at most) the die is 92.88 x 629.91 um. The
+With channels of 10 um (12 um at most) the die is 91.53 x 621.27 um
+(56,865 um2, within the specification's 57,600 um2). The
 partitions stand on the site and track grid of the top, so that every
 partition pin meets a track, with a halo of 1 um.
 

@@ -39,13 +39,13 @@ drop-build: drop-partitions
 # The frozen table of each drop configuration compares with the base layout,
 # which is built first.
 drop-signoff-fie_slice: drop-build signoff-build
-	signoff run signoff/fie_slice_drop.toml --out $(SIGNOFF_OUT)/fie_slice-drop
+	signoff run signoff/fie_slice_drop.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fie_slice-drop
 
 drop-signoff-fie_observer: drop-signoff-fie_slice
-	signoff run signoff/fie_observer_drop.toml --out $(SIGNOFF_OUT)/fie_observer-drop
+	signoff run signoff/fie_observer_drop.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fie_observer-drop
 
 drop-signoff-fie_top: drop-signoff-fie_observer
-	signoff run signoff/fie_top_drop.toml --out $(SIGNOFF_OUT)/fie_top-drop
+	signoff run signoff/fie_top_drop.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fie_top-drop
 
 drop-signoff: drop-signoff-fie_top
 	$(DROP_MAKE) scan-shift xcheck xcheck-netlist targets flat-timing

@@ -117,9 +117,10 @@ final-fie_top: route-fie_top
 	mkdir -p $(TOP_FINAL)
 	for kind in odb def v sdc spef gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
 
-# Slew repair by ECO on the routed top, in a flow variant of its own. Its finished files replace those
-# in build/fie_top/final, and the flow's own stay in build/fie_top/pre_eco. Only a layout that breaks
-# the slew limit after routing needs it, and a later final-fie_top puts the flow's files back.
+# Slew repair by ECO on the routed top, in a flow variant of its own, as the last stage of either
+# revision. Its finished files replace those in build/fie_top/final, and the flow's own stay in
+# build/fie_top/pre_eco. It reports the pins over the slew limit that it found, normally none, and a
+# later final-fie_top puts the flow's files back.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/fie_top/eco
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 .PHONY: eco-fie_top
