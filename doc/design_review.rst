@@ -6,6 +6,12 @@ the requirements and the plan. Each finding below is a concrete failing case
 that they worked through, with the fix that went into the specification and
 the test or run that covers it. A second review of the plan added S1 to S5.
 Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
+The failing cases of R1 to R9, R13 and S1 to S5 are planted as patches in
+``tests/faults`` and listed as faults in the base revision's sign-off
+configurations, each with the run or model test that must fail with it. R10
+to R12 are layout findings, covered by the floorplan check and timing. S2 has
+no failing case in the base RTL, which drives obs_burst to 0, so its patch
+takes the burst field out of the model's record and the field test fails.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +76,10 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fie_tb.sv``).
        the synchronous reset, so result_valid can be unknown after reset.
      - high
      - Every clock gate's enable includes the synchronized reset.
-     - Four-state reset simulation (``make xcheck``); ``reset_min``
+     - ``reset_emu`` (a reset while records wait to drain). The four-state
+       reset check (``make xcheck``) and ``reset_min`` do not catch a gate
+       without the reset term, because they hold result_ready at 1 through
+       reset, so a read opens the gate and its registers take the reset
    * - R8
      - rst_emu_n after a read completes clears the read data while reg_ack
        is still high, so the host can take stale data.

@@ -62,3 +62,25 @@ load_ff = 5.0
 what = "unread_input"
 names = ["rb_wdata"]
 reason = "OBS_CONTROL is the only writable register, and it reads write data bit 1 (CLEAR) and bits 11:8 (HIST_SHIFT); bit 0 (FLUSH) is accepted without effect and the other bits are reserved"
+
+# Failing cases of the design review, each planted in a copy
+[[fault]]
+name = "r1_live_fault_state"
+patch = "tests/faults/r1_live_fault_state.patch"
+fails = "bench:run/test=model_campaign"
+
+[[fault]]
+name = "r3_drain_only_when_full"
+patch = "tests/faults/r3_drain_only_when_full.patch"
+fails = "bench:run/test=records,seed=3"
+
+[[fault]]
+name = "r7_gate_without_reset"
+patch = "tests/faults/r7_gate_without_reset.patch"
+fails = "bench:run/test=reset_emu,seed=6"
+
+[[fault]]
+name = "s2_record_without_burst"
+patch = "tests/faults/s2_record_without_burst.patch"
+command = "python3 -m pytest -q tests/model/test_fields.py"
+says = "FAILED tests/model/test_fields.py::test_record_field_position[burst]"

@@ -62,3 +62,53 @@ load_ff = 5.0
 what = "unread_input"
 names = ["rb_wdata"]
 reason = "SLICE_CONFIG has one writable field in the base revision, INJECT_ENABLE at bit 0, so write data bits 31:1 are not read"
+
+# Failing cases of the design review, each planted in a copy
+[[fault]]
+name = "r2_stages_gated_by_input_valid"
+patch = "tests/faults/r2_stages_gated_by_input_valid.patch"
+fails = "bench:run/test=windows,seed=2"
+
+[[fault]]
+name = "r4_eight_bit_lfsr"
+patch = "tests/faults/r4_eight_bit_lfsr.patch"
+fails = "bench:run/test=faults,seed=4"
+
+[[fault]]
+name = "r5_duration_limit"
+patch = "tests/faults/r5_duration_limit.patch"
+fails = "bench:run/test=faults,seed=4"
+
+[[fault]]
+name = "r6_tail_waits"
+patch = "tests/faults/r6_tail_waits.patch"
+fails = "bench:run/test=faults,seed=4"
+
+[[fault]]
+name = "r9_no_late_flag"
+patch = "tests/faults/r9_no_late_flag.patch"
+fails = "bench:run/test=windows,seed=2"
+
+[[fault]]
+name = "r13_fixed_fill_bank"
+patch = "tests/faults/r13_fixed_fill_bank.patch"
+fails = "bench:run/test=queue,seed=5"
+
+[[fault]]
+name = "s1_seed_without_slice_id"
+patch = "tests/faults/s1_seed_without_slice_id.patch"
+fails = "bench:run/test=faults,seed=4"
+
+[[fault]]
+name = "s3_load_outside_refill"
+patch = "tests/faults/s3_load_outside_refill.patch"
+fails = "bench:run/test=windows,seed=2"
+
+# The seed package is written again by the changed generator, so only the
+# independence test can tell.
+[[fault]]
+name = "s5_seeds_not_independent"
+patch = "tests/faults/s5_seeds_not_independent.patch"
+build = "python3 scripts/seeds.py"
+command = "python3 -m pytest -q tests/model/test_seeds.py"
+says = "FAILED tests/model/test_seeds.py::test_pairs_independent"

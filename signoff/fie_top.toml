@@ -81,3 +81,14 @@ scheme = "qualified"
 from = ["u_register_control.read_data*"]
 to = ["u_register_port.read_fresh*"]
 reason = "read data stays still until the request falls; reg_rdata's fresh copy takes it behind a clock gate enabled by the synchronized acknowledge"
+
+# Failing cases of the design review, each planted in a copy
+[[fault]]
+name = "r8_read_data_from_emu"
+patch = "tests/faults/r8_read_data_from_emu.patch"
+fails = "bench:run/test=reset_emu,seed=6"
+
+[[fault]]
+name = "s4_no_entry_limit"
+patch = "tests/faults/s4_no_entry_limit.patch"
+fails = "bench:run/test=queue,seed=5"
