@@ -1,4 +1,6 @@
-# After the clock tree of fie_top: port budgets against the built tree, then timing repair
+# After the clock tree of fie_top: scan chains by leaf, port budgets against the built tree, then timing repair
+
+source $::env(FIE_TOP_FLOW)/scan_restitch.tcl
 
 # The constraints are read again now that the tree is built, so that their port delays count from the
 # mean clock arrival at the top's registers

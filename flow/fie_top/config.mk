@@ -92,6 +92,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing. Timing repair on the global routes is the hook's, which repairs slew again behind the hold
 # buffers.
 export FASTROUTE_TCL = $(FIE_TOP_FLOW)/fastroute.tcl
+
+# Slew on the global routes is repaired with this many per cent in hand (the hook's own margin).
+# Sign-off's extraction read long nets behind hold buffers and the scan enable's nets up to 14% slower
+# than the router's estimates after repair, 15 pins over the 320 ps limit at the slow corner in one top.
+export FIE_TOP_ROUTE_SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FIE_TOP_FLOW)/global_route_post.tcl
 

@@ -6,3 +6,18 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The strips between the die and the core hold no cells and reach the whole height of the die. With
+# their vertical layers free, the router took obs_ runs off their lanes and down these strips on M3 and
+# M5, as far as it had once taken them down the west column, so the vertical layers are closed there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set top [expr {[$die yMax] / double($dbu)}]
+foreach layer {M3 M5 M7} {
+  set_global_routing_region_adjustment [list [expr {[$die xMin] / double($dbu)}] 0 [expr {[$core xMin] / double($dbu)}] $top] \
+    -layer $layer -adjustment 1.0
+  set_global_routing_region_adjustment [list [expr {[$core xMax] / double($dbu)}] 0 [expr {[$die xMax] / double($dbu)}] $top] \
+    -layer $layer -adjustment 1.0
+}
