@@ -6,7 +6,7 @@ CHECKS_DIR := $(PROJECT_DIR)/build/checks
 CHECK_LEVELS := fie_slice fie_observer fie_top
 CHECK_THREADS := 4
 
-.PHONY: scan-shift xcheck xcheck-netlist targets test-scan-shift test-xcheck test-targets clean-checks
+.PHONY: scan-shift xcheck xcheck-netlist targets top-cells test-scan-shift test-xcheck test-targets clean-checks
 scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
 xcheck: $(addprefix xcheck-rtl-,$(CHECK_LEVELS))
 xcheck-netlist: $(addprefix xcheck-netlist-,$(CHECK_LEVELS))
@@ -151,6 +151,11 @@ targets: $(BENCH_LOG)
 	  $(foreach level,fie_slice fie_observer,--partition $(level)=$(call level_def,$(level))) \
 	  --top $(call level_def,fie_top) $(addprefix --lef ,$(CELL_LEFS) $(CHECK_PARTITION_LEFS)) --bench-log $(BENCH_LOG) \
 	  --revision $(FIE_REVISION)
+
+# The top's placed cells by kind, for the plan's levels table
+top-cells:
+	$(PYTHON) $(PROJECT_DIR)/scripts/top_cell_kinds.py --def $(call level_def,fie_top) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(CHECK_PARTITION_LEFS)) --detail
 
 # Each case must be reported as a miss: in the base revision a partition
 # over 55%, and in the final netlist's revision one over and one far under

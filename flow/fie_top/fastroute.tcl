@@ -1,9 +1,11 @@
 # Global routing resources of fie_top. The columns beside the partitions carry the vertical traffic of
-# the top, and the upper layers there hold no cell pins, so M5 to M7 keep more of their tracks than the
-# platform's flat 25%.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+# the top, and the layers above M3 hold no cell pins, so M4 to M7 keep more of their tracks than the
+# platform's flat 25%. With M4 at 25% and M5 at 15%, the obs_ runs that turn west from the east column
+# in the channel above the observer overflowed 17 gcell edges there, and the last hold repair another 16
+# in the west column beside the load pins, one or two tracks each.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
