@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(FIE_TOP_FLOW)/tapcell.tcl
 
 # The stock halo of 10 um round each macro would take the whole of the columns and channels, and the
 # placer then crowded the top's cells into what was left (84.7% of the free rows against 24.8%), so that
