@@ -155,8 +155,9 @@ takes the burst field out of the model's record and the field test fails.
        per slice between commits; a commit is a token ordered behind earlier
        entries; commits hold whole faults.
      - ``queue`` (the 256-entry limit, commits with and without a
-       waiting bank); a LOAD_SELECT change with entries still in the load
-       buffer has no bench run yet
+       waiting bank); ``load_select`` (a LOAD_SELECT change with entries
+       still in the load buffer, and the limit of one slice while another
+       is selected)
    * - S5
      - Seeds spaced evenly along the sequence can make two slots' top bytes
        linearly dependent, so their rate-1 firings coincide twice as often.

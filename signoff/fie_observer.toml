@@ -84,3 +84,32 @@ name = "s2_record_without_burst"
 patch = "tests/faults/s2_record_without_burst.patch"
 command = "python3 -m pytest -q tests/model/test_fields.py"
 says = "FAILED tests/model/test_fields.py::test_record_field_position[burst]"
+
+# Counter runs kept out of the design's run list, which holds twelve already: the short one is
+# a candidate for that list, the long one (about 350,000 cycles) stays here.
+[[extra_bench]]
+top = "fie_tb"
+files = [
+  "rtl/slice/fie_seed_pkg.sv",
+  "rtl/slice/fie_slice.sv",
+  "rtl/slice/fie_slice_copy.sv",
+  "rtl/slice/fie_slice_queue.sv",
+  "rtl/slice/fie_slice_refill.sv",
+  "rtl/slice/fie_slice_regs.sv",
+  "rtl/slice/fie_slice_slot.sv",
+  "rtl/top/fie_top.sv",
+  "rtl/top/fie_top_fifo.sv",
+  "rtl/top/fie_top_load.sv",
+  "rtl/top/fie_top_register_control.sv",
+  "rtl/top/fie_top_register_port.sv",
+  "rtl/top/fie_top_result.sv",
+  "rtl/top/fie_top_segment_lane.sv",
+  "rtl/top/fie_top_strobe.sv",
+  "tb/fie_tb_pkg.sv",
+  "tb/fie_tb_model_pkg.sv",
+  "tb/fie_tb_plan_pkg.sv",
+  "tb/fie_tb.sv"
+]
+inc = []
+timescale = "1ns/1ps"
+plusargs = ["+test=counters +seed=11", "+test=statistics +seed=12 +watchdog_us=1000"]

@@ -71,3 +71,32 @@ load_ff = 5.0
 what = "unread_input"
 names = ["rb_wdata"]
 reason = "OBS_CONTROL is the only writable register, and it reads write data bit 1 (CLEAR) and bits 11:8 (HIST_SHIFT); bit 0 (FLUSH) is accepted without effect and the other bits are reserved"
+
+# Counter runs kept out of the design's run list, which holds twelve already: the short one is
+# a candidate for that list, the long one (about 350,000 cycles) stays here.
+[[extra_bench]]
+top = "fie_tb"
+files = [
+  "build/drop/src/rtl/slice/fie_seed_pkg.sv",
+  "build/drop/src/rtl/slice/fie_slice.sv",
+  "build/drop/src/rtl/slice/fie_slice_copy.sv",
+  "build/drop/src/rtl/slice/fie_slice_queue.sv",
+  "build/drop/src/rtl/slice/fie_slice_refill.sv",
+  "build/drop/src/rtl/slice/fie_slice_regs.sv",
+  "build/drop/src/rtl/slice/fie_slice_slot.sv",
+  "build/drop/src/rtl/top/fie_top.sv",
+  "build/drop/src/rtl/top/fie_top_fifo.sv",
+  "build/drop/src/rtl/top/fie_top_load.sv",
+  "build/drop/src/rtl/top/fie_top_register_control.sv",
+  "build/drop/src/rtl/top/fie_top_register_port.sv",
+  "build/drop/src/rtl/top/fie_top_result.sv",
+  "build/drop/src/rtl/top/fie_top_segment_lane.sv",
+  "build/drop/src/rtl/top/fie_top_strobe.sv",
+  "build/drop/src/tb/fie_tb_pkg.sv",
+  "build/drop/src/tb/fie_tb_model_pkg.sv",
+  "build/drop/src/tb/fie_tb_plan_pkg.sv",
+  "build/drop/src/tb/fie_tb.sv"
+]
+inc = ["build/drop/src"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counters +seed=11", "+test=statistics +seed=12 +watchdog_us=1000"]

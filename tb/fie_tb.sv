@@ -98,11 +98,15 @@ module fie_tb;
   `include "tb/fie_tb_workload.svh"
   `include "tb/fie_tb_replay.svh"
   `include "tb/fie_tb_review.svh"
+  `include "tb/fie_tb_statistics.svh"
   `include "tb/fie_tb_queue.svh"
   `include "tb/fie_tb_faults.svh"
   `include "tb/fie_tb_overrides.svh"
   `include "tb/fie_tb_reset.svh"
   `include "tb/fie_tb_reset_sweep.svh"
+  `include "tb/fie_tb_load_select.svh"
+  `include "tb/fie_tb_flip_octet.svh"
+  `include "tb/fie_tb_late.svh"
 
   // clk_emu from +period_ns; clk_reg with an odd phase, so that the two sets of edges wander
   task automatic run_clocks();
@@ -159,6 +163,11 @@ module fie_tb;
       "reset_reg":      run_reset_reg();
       "reset_min":      run_reset_min();
       "reset_crossing": run_reset_crossing();
+      "counters":       run_counters();
+      "statistics":     run_statistics();
+      "load_select":    run_load_select();
+      "flip_octet":     run_flip_octet();
+      "late":           run_late();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

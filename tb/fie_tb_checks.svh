@@ -267,6 +267,9 @@
           if (override_watch) begin
             note_overrides(seg_in_index, seg_in_step, seg_in_data);
           end
+          if (octet_flip_watch) begin
+            note_octet_flips(seg_in_index, seg_in_step);
+          end
           entry.expected = model.segment(seg_in_index, seg_in_step, seg_in_data);
           if (firing_watch) begin
             note_firing();

@@ -1,0 +1,165 @@
+Testbench
+=========
+
+The testbench (``tb/fie_tb.sv``) drives ``fie_top`` at its ports only. It
+plays the fabric, the load path and the host, and checks every valid segment,
+every record and every register it reads against a model of the interface
+specification (``tb/fie_tb_model_pkg.sv``). A run is chosen with ``+test=``
+and ``+seed=``. The design's bench lists twelve runs, which is as many as
+sign-off takes there, so further runs are listed as an extra bench in the
+sign-off configurations.
+
+Runs beyond the twelve
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``late``
+     - A single segment of the next window arrives in the middle of the
+       refill that strobe_sig starts, and nothing follows until the refill
+       is over. The refill probe shows which slots were loaded in time to
+       act on it, and every copy with a slot that missed it must report
+       late, although no segment arrived while that slot was loaded.
+   * - ``load_select``
+     - Entries for slice 0, whose fill bank is closed, wait in the load
+       buffer while LOAD_SELECT moves to slice 1 and entries for slice 1
+       are offered behind them. After START lets slice 0 swap banks, each
+       fault must act, and give its record, in the slice that LOAD_SELECT
+       named when the fault transferred. STATUS and LOAD_COUNT are read
+       while the entries wait. Then 256 entries for slice 2 stop
+       load_ready, slice 3 takes an entry as soon as it is selected, and
+       slice 2 stays closed when it is selected again.
+   * - ``flip_octet``
+     - Every slot of a fault flips its own bit of one octet, so that over
+       64 windows each slot flips every bit while every other slot of the
+       copy flips a neighbour in the same cycle. Then each ordered pair of
+       slots flips one bit together, which must invert it once. In the
+       final RTL drop the rounds run at every BURST, so that neighbouring
+       bursts overlap and run into the next octet.
+   * - ``counters``
+     - Six windows with one copy loaded in each of two groups of four,
+       copies 0 and 12 first, so that the writer's pick skips whole groups.
+       Then every histogram bin and every class past 256 records, CLEAR with
+       every counter above 0, and counting again after CLEAR (9,420 records
+       before CLEAR).
+   * - ``statistics``
+     - Bins 0, 3 and 5 past 65,536 records each, so that the upper halves of
+       their counters and of CLASS_COUNT 1 take carries, then CLEAR (196,800
+       records). In the final RTL drop every slice runs with BURST 3, so
+       BURST_COUNT 3 counts every record as well.
+
+The runs ``late``, ``load_select``, ``flip_octet`` and ``counters`` take well
+under three seconds each in the base revision; the drop's ``flip_octet``
+repeats its rounds four times. ``statistics`` runs for about 350,000 clk_emu
+cycles (about 19 s), which is too long for the gate-level check that repeats
+the design's list from four starting states on two netlists. An extra bench
+counts for the coverage and mutant checks of a sign-off run, but not at a
+release, where the design's list alone is judged.
+
+Slice and top
+-------------
+
+The slice's mutants are judged through the top, with the mutant placed in
+``u_slice0``, and the top's through its own ports. The mutants below survive
+every run because none of them can change an output of ``fie_top`` that the
+specification defines. Each is a change that the slice's or the top's own
+pins would show, on an input sequence that the top never produces.
+
+**Slice, fault-state reset of copy 3** (``fie_slice_copy.sv``, bit 14 of the
+constant that ``start_fault`` loads into ``obs_fire_step``). The first-firing
+step is only read by the observer together with the fired flag: the latency
+is computed only when the fault fired, and the first firing overwrites the
+step. A fault that never fires therefore gives the same record whatever step
+it was loaded with.
+
+**Slice, stage-3 valid in reset** (``fie_slice_copy.sv``, ``reset_n`` stuck
+at 1 in ``stage2_valid & reset_n``, copy 0). The valid can only differ while
+the copy is in reset, where stage 4 masks it again and the slots' act flags are
+held at 0, so no segment and no firing leave the copy. It would matter on the
+copy's last reset cycle, but the top releases the segment lanes four cycles
+after the partitions' resets, so no valid segment reaches a copy before it is
+out of reset. A clk_emu reset shorter than the 40 cycles that the
+specification asks for would be needed to show it.
+
+**Slice, commit without valid** (``fie_slice_queue.sv``, ``load_valid``
+stuck at 1 in ``load_valid && load_commit``). The top raises ``ql_commit``
+only together with ``ql_valid``, and holds both at 0 through reset, so the
+commit never sees the two differ.
+
+**Top, observer channel enable** (``fie_top_register_control.sv``,
+``g_request[4].channel_enable`` inverted). The mutant loads the observer's
+rb_ request registers in every cycle except the one meant for them. The held
+address, direction and write data are captured two cycles before that cycle
+and stay unchanged until the access is acknowledged, so the registers hold the
+right values whenever rb_valid is 1, and the observer uses them only then.
+
+**Top, west lane enable under reset** (``fie_top_segment_lane.sv``,
+``!reset_n`` stuck at 1 in the west enable of lane 2). The lane's stage-1
+data, index and step then follow the pins in every cycle instead of holding
+the last valid segment. The slice takes them only with a valid segment,
+except in its reset, when its stage registers load whatever they see. That
+reaches seg_out_data only before the first segment after a reset, where the
+specification leaves seg_out_data undefined.
+
+**Top, slice 1 queue empty** (``fie_slice_queue.sv``, ``committed`` stuck at
+0 in ``queue_empty`` of ``u_slice1``). A committed bank swaps in at once when
+the drain side is empty, so the two differ only in the one cycle in which a
+commit reaches a slice whose refill has just run dry. The mutant ends that
+refill, and the committed faults are loaded by the next one. The host cannot
+place a commit against that cycle, because reg_ack only says that the commit
+is queued, and either outcome keeps the specification.
+
+Observer
+--------
+
+Counter runs
+~~~~~~~~~~~~
+
+Both runs use one kind of window. Every loaded copy holds a one-entry single
+flip on one segment index, and that flip acts on the window's only segment at
+step 0. The strobe words then decide each record: an alarm at step L gives a
+detected record with latency L (histogram bin L at HIST_SHIFT 0), a functional
+mismatch a residual one, a differing signature a latent one, and no mismatch a
+safe one. The bench counts the expected records from these outcomes, apart
+from the model. Both counts must agree, and the registers must read the same.
+Every record is also checked field by field against the model as it drains.
+
+Counter bits out of reach
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 32-bit counter is a lower and an upper half of 16 bits. The upper half
+steps once every 65,536 records of its own class or bin, and nothing loads a
+counter: reset and CLEAR set both halves to 0, and the RTL has no scan path.
+A fault on upper bit k therefore shows no earlier than the
+(2^16 x 2^k)-th record counted in that one counter.
+
+The mutant that holds bit 14 of the next value of ``upper`` at 0 in the
+counter of histogram bin 13 is of this kind. It is not equivalent, because the
+counters wrap modulo 2^32 and so the specification allows a count of 2^30. It
+changes HISTOGRAM 13 once that bin has taken 2^30 = 1,073,741,824 records
+since the last reset or CLEAR. A window gives at most 16 records, and windows
+whose faults fire come at least 28 cycles apart (a segment, strobe_sig 8
+cycles later, then 16 + 4 cycles before the next segment). Reaching the count
+therefore takes at least 1.9 x 10^9 clk_emu cycles, about 1.9 s of engine time.
+In the clean pass of the observer's mutant check (``--only`` sign-off run of
+the base configuration) the ``statistics`` run simulated 349,005 cycles in
+18.8 s, so the bench would need more than a day for this one mutant. We
+leave it as a survivor. The same holds, at a lower cost, for every upper bit
+above the first few of every counter.
+
+Weaknesses
+----------
+
+The late flag counts segments from the cycle in which win_end reaches the
+refill, four cycles after strobe_sig at the pins. Reading the RTL, a segment
+sent in the first cycle after strobe_sig is still matched by the retiring
+slots, and the refill forgets it unless another segment follows in the next
+cycle, so a fault whose slots are loaded later is not flagged late. Such a
+segment breaks the minimum gap, and the specification does not say whether it
+belongs to the window that has just closed. No run checks that case.
+
+No run reads a counter in the one cycle in which a carry into its upper half
+is still pending, so the read's coherence at that moment is not checked.
