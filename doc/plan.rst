@@ -11,25 +11,46 @@ and registers seen by the fabric and the host are specified in
 Levels
 ------
 
+The estimates are those that the engine was planned with. The measured
+counts are the placed cells of the final layouts, taps included and fill,
+decap and SRAMs left out (run ``outline-55`` in ``runs/``).
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Placed
      - Estimate, base / drop
+     - Measured, base / drop
      - Memories
    * - fie_top
      - once
      - 10,000 / 10,000 cells
+     - 32,381 / 31,732 cells
      - none
    * - fie_slice
      - 4 times
      - 20,000 / 22,000 cells
+     - 19,488 / 20,466 cells
      - 2 x fakeram_256x64 (fault queue)
    * - fie_observer
      - once
      - 18,000 / 18,500 cells
+     - 18,746 / 19,032 cells
      - 2 x fakeram_256x64 (result buffers)
+   * - Engine
+     -
+     - 108,000 / 116,500 cells
+     - 129,079 / 132,628 cells
+     - 10 SRAMs
+
+The partitions came out close to their estimates. The top did not, because
+the estimate counted its registers and logic (11,522 cells after synthesis)
+and left out what the layout adds around them. Of the 32,381 cells of the
+base top, 10,243 are hold delay cells, mostly behind the input ports (4,600)
+and on the partitions' outputs into the top's registers; 4,884 are taps;
+2,814 buffer the ports, and 1,224 repeat the obs_ runs in the channels
+(``runs/top-cells.rst``).
 
 The size parameter ``SLOTS`` (override slots per copy) is accepted from 2 to 6.
 
