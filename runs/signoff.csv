@@ -38,53 +38,53 @@ fie_slice,bench_records_per_cycle,1
 fie_slice,bench_refills_per_slice_cycle,1
 fie_slice,bench_seg_bits_per_cycle,1024
 fie_slice,bench_seg_latency_cycles,7
-fie_slice,cell_area_um2,3246.76
-fie_slice,core_area_um2,7983.72
-fie_slice,die_area_um2,8384.96
+fie_slice,cell_area_um2,3239.79
+fie_slice,core_area_um2,7681.47
+fie_slice,die_area_um2,8075.13
 fie_slice,excepted_endpoints,0
 fie_slice,exceptions,2
-fie_slice,hold_slack_ns,0.009314
+fie_slice,hold_slack_ns,0.008778
 fie_slice,period_ns,1
-fie_slice,power_mw,19.5515
-fie_slice,setup_slack_ns,0.232301
+fie_slice,power_mw,19.6315
+fie_slice,setup_slack_ns,0.222274
 fie_slice,synth_cells,15719
 fie_slice,timed_endpoints,22010
-fie_slice,wire_length_um,118353
+fie_slice,wire_length_um,118405
 fie_slice-drop,bench_cycles,23658
 fie_slice-drop,bench_records_per_cycle,1
 fie_slice-drop,bench_refills_per_slice_cycle,1
 fie_slice-drop,bench_seg_bits_per_cycle,1024
 fie_slice-drop,bench_seg_latency_cycles,7
-fie_slice-drop,cell_area_um2,3433.76
-fie_slice-drop,core_area_um2,7983.72
-fie_slice-drop,die_area_um2,8384.96
+fie_slice-drop,cell_area_um2,3436.68
+fie_slice-drop,core_area_um2,7681.47
+fie_slice-drop,die_area_um2,8075.13
 fie_slice-drop,excepted_endpoints,0
 fie_slice-drop,exceptions,2
-fie_slice-drop,hold_slack_ns,0.009578
+fie_slice-drop,hold_slack_ns,0.009857
 fie_slice-drop,period_ns,1
-fie_slice-drop,power_mw,19.6083
-fie_slice-drop,setup_slack_ns,0.233614
+fie_slice-drop,power_mw,19.7345
+fie_slice-drop,setup_slack_ns,0.256043
 fie_slice-drop,synth_cells,16618
 fie_slice-drop,timed_endpoints,23114
-fie_slice-drop,wire_length_um,122275
+fie_slice-drop,wire_length_um,121929
 fie_top,bench_cycles,22873
 fie_top,bench_records_per_cycle,1
 fie_top,bench_refills_per_slice_cycle,1
 fie_top,bench_seg_bits_per_cycle,1024
 fie_top,bench_seg_latency_cycles,7
-fie_top,cell_area_um2,3984.51
-fie_top,core_area_um2,57726.6
-fie_top,die_area_um2,58506
+fie_top,cell_area_um2,3798.43
+fie_top,core_area_um2,56096.2
+fie_top,die_area_um2,56864.8
 fie_top,excepted_endpoints,176
 fie_top,exceptions,8
-fie_top,hold_slack_ns,0.008461
+fie_top,hold_slack_ns,0.006037
 fie_top,max_delays_ns,1
 fie_top,period_ns,1
-fie_top,power_mw,102.18
-fie_top,setup_slack_ns,0.114083
-fie_top,synth_cells,11522
+fie_top,power_mw,102.214
+fie_top,setup_slack_ns,0.106263
+fie_top,synth_cells,11520
 fie_top,timed_endpoints,30566
-fie_top,wire_length_um,356798
+fie_top,wire_length_um,341817
 fie_top-drop,bench_cycles,23658
 fie_top-drop,bench_records_per_cycle,1
 fie_top-drop,bench_refills_per_slice_cycle,1
