@@ -365,6 +365,25 @@ foreach name [lsort -unique $old_nets] {
   }
 }
 
+# Buffers left driving nothing
+# Some slew buffers that the placement-stage repair put on the old links still drove a net without a
+# load after the sweep above (28 in one top), so every such net is swept once more.
+set idle {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {![llength $loads] && [llength [$net getITerms]]} {
+    lappend idle [$net getName]
+  }
+}
+foreach name $idle {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    scan_remove_dangling $net
+  }
+}
+puts "scan restitch: [llength $idle] nets without a load swept"
+
 # Links across leaves, for the record
 set across 0
 set links 0
