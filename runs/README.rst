@@ -99,3 +99,21 @@ Each run has a short record beside this file.
      - 0
      - 0 router; no judged deck marker
      - as in signoff-1, signoff-top and drop-1
+   * - `outline-55 <outline-55.rst>`_
+     - 983df1a
+     - fie_slice, fie_observer, fie_top (base, 55% outline)
+     - whole sign-off, GDS
+     - +222 / +317 / +106 ps
+     - +8.8 / +9.7 / +6.0 ps (fast)
+     - 0 / 0 / 10 edges, all with free tracks
+     - 0 router; no judged deck marker
+     - 18,420, 52.1%; 17,734, 53.5%; 32,381 top cells
+   * - `top-cells <top-cells.rst>`_
+     - 104c957, 5292b6e
+     - fie_top, both revisions
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placed cells by kind; 34,913 to 32,381 (base)
