@@ -33,6 +33,11 @@ after global routing fails the step if any run goes round a partition::
     obs_ runs over the partitions: 816, 212 of them on lanes in the east column, 3 moved to other M7 tracks, 0 round a partition
     eco: 0 pins over the slew limit:
 
+Every ``make`` of a level rewrites the partitions' views, which are phony
+targets, so the top is laid out again from placement each time, with the
+same result at its fixed thread count. That costs about five minutes a run
+and is left as it is.
+
 The ECO stage stays as the last stage of both revisions, and in every top
 built in this outline it found nothing to mend.
 
@@ -82,7 +87,13 @@ Flat timing then failed on the idle buffers above, and the run stopped before
 the drop. The top of commit 5acaced, rebuilt with the sweep, passed the
 timing and electrical checks of a sign-off run of those checks alone, and
 its whole run and record are still to be repeated; the base top's row in
-``runs/signoff.csv`` is that of 983df1a.
+``runs/signoff.csv`` is that of 983df1a. Flat timing of the 5acaced layouts
+(``make flat-timing``) met both corners::
+
+    flat timing slow setup WNS    120.6 ps  TNS        0.0 ps
+    flat timing slow hold  WNS     23.3 ps  TNS        0.0 ps
+    flat timing fast setup WNS    259.7 ps  TNS        0.0 ps
+    flat timing fast hold  WNS      9.0 ps  TNS        0.0 ps
 
 The mutant checks of these runs count the extra bench (``doc/testbench.rst``):
 fie_slice 29 of 30 and 18 of 20 in control logic, fie_observer 30 of 30 and
