@@ -95,6 +95,16 @@ its whole run and record are still to be repeated; the base top's row in
     flat timing fast setup WNS    259.7 ps  TNS        0.0 ps
     flat timing fast hold  WNS      9.0 ps  TNS        0.0 ps
 
+The drop's levels were then run whole with ``make drop-signoff
+SIGNOFF_FLAGS=--record`` at commit 5acaced, against the base layouts of that
+commit. Its partitions' figures came out equal to those already in
+``runs/signoff.csv``, and each ``frozen`` check found the ports, pins, pin
+order and outline unchanged against the base::
+
+    SIGNOFF PASS fie_slice-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fie_observer-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       4 of 4 items passed
+
 The mutant checks of these runs count the extra bench (``doc/testbench.rst``):
 fie_slice 29 of 30 and 18 of 20 in control logic, fie_observer 30 of 30 and
 19 of 20, fie_top 28 of 30 and 19 of 20. The survivors are the ones that
@@ -145,6 +155,14 @@ all placed cells but fill and decap.
      - 0
      - 122,275
      - 19,455
+   * - fie_slice drop, after
+     - 71.55 x 112.86
+     - 55.2%
+     - +256.0 ps
+     - +9.9 ps
+     - 0
+     - 121,929
+     - 19,398
    * - fie_observer base, before and after
      - 68.04 x 107.73
      - 53.5%
@@ -154,6 +172,14 @@ all placed cells but fill and decap.
      - 81,705
      - 17,734
    * - fie_observer drop, before
+     - 68.04 x 107.73
+     - 54.6%
+     - +312.4 ps
+     - +7.7 ps
+     - 0
+     - 83,467
+     - 18,020
+   * - fie_observer drop, after
      - 68.04 x 107.73
      - 54.6%
      - +312.4 ps
