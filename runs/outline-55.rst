@@ -39,7 +39,8 @@ same result at its fixed thread count. That costs about five minutes a run
 and is left as it is.
 
 The ECO stage stays as the last stage of both revisions, and in every top
-built in this outline it found nothing to mend.
+built in this outline it reported nothing to mend. Sign-off still found six
+pins over the slew limit in the drop's top (below).
 
 **Scan links.** The top's chains are stitched again by clock-tree leaf right
 after the tree, which took the scan-link hold cells from about 3,200 to 250.
@@ -104,6 +105,20 @@ order and outline unchanged against the base::
     SIGNOFF PASS fie_slice-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fie_observer-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     PASS  frozen       4 of 4 items passed
+
+The drop's top failed its whole run on slew alone, every other check
+passing, frozen included::
+
+    SIGNOFF FAIL fie_top-drop (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+    fail slew/func/SS: 6 pins over; worst rebuffer2927/A 0.3876 ns (at most 0.32), u_register_control.u_capture_gate.u_icg/SE 0.3837 ns (at most 0.32)
+
+The ECO stage of the same top had reported ``eco: 0 pins over the slew
+limit``, so its own extraction and slew report do not see what sign-off
+sees on these nets, a repair buffer and a clock gate's scan enable in the
+register control. Finding why, and making the ECO stage measure as sign-off
+does, is open; the drop's own checks did not run, because ``make`` stopped
+at this failure. ``runs/signoff.csv`` holds the figures that this failed run
+wrote for ``fie_top-drop``.
 
 The mutant checks of these runs count the extra bench (``doc/testbench.rst``):
 fie_slice 29 of 30 and 18 of 20 in control logic, fie_observer 30 of 30 and

@@ -90,16 +90,16 @@ fie_top-drop,bench_records_per_cycle,1
 fie_top-drop,bench_refills_per_slice_cycle,1
 fie_top-drop,bench_seg_bits_per_cycle,1024
 fie_top-drop,bench_seg_latency_cycles,7
-fie_top-drop,cell_area_um2,3968.46
-fie_top-drop,core_area_um2,57726.6
-fie_top-drop,die_area_um2,58506
+fie_top-drop,cell_area_um2,3710.73
+fie_top-drop,core_area_um2,56096.2
+fie_top-drop,die_area_um2,56864.8
 fie_top-drop,excepted_endpoints,176
 fie_top-drop,exceptions,8
-fie_top-drop,hold_slack_ns,0.004418
+fie_top-drop,hold_slack_ns,0.010282
 fie_top-drop,max_delays_ns,1
 fie_top-drop,period_ns,1
-fie_top-drop,power_mw,102.084
-fie_top-drop,setup_slack_ns,0.115948
-fie_top-drop,synth_cells,11530
+fie_top-drop,power_mw,102.256
+fie_top-drop,setup_slack_ns,0.078254
+fie_top-drop,synth_cells,11525
 fie_top-drop,timed_endpoints,30582
-fie_top-drop,wire_length_um,356584
+fie_top-drop,wire_length_um,338958
