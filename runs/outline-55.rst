@@ -53,10 +53,12 @@ The top's cells by kind, and the causes that were not removable, are in
 
 **Global routing.** The top's global route used to end 1,501 gcell edges
 over the adjusted capacity. With the obs_ lanes and M4 to M7 keeping more of
-their tracks (``flow/fie_top/fastroute.tcl``), the base ends at 8 edges after
-the first route and 10 after the last repair, the drop at 19 and 21, each by
-one track and each with free tracks that detailed routing then filled (0
-router violations).
+their tracks (``flow/fie_top/fastroute.tcl``), the base top of 983df1a ended
+at 8 edges after the first route and 10 after the last repair, and the
+drop's top of 5acaced at 32 and 40, each by one track or two and each with
+free tracks that detailed routing then filled (0 router violations). The
+rule of routing in detail only without overflow is therefore not yet kept at
+the top.
 
 **Idle buffers.** Flat timing of the first top in this outline failed on 28
 slew buffers that drove nothing: the placement-stage repair had put them on
@@ -226,6 +228,14 @@ all placed cells but fill and decap.
      - 1,882
      - 356,584
      - 31,633
+   * - fie_top drop, after (5acaced, failed on slew)
+     - 91.53 x 621.27
+     - n/a
+     - +78.3 ps
+     - +10.3 ps
+     - 40
+     - 338,958
+     - 31,575
 
 The top lost 8 ps of setup and 2.5 ps of hold, and its port registers now
 spread to 46.4 ps from the mean arrival (13.9 ps before) against the 50 ps
