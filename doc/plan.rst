@@ -26,7 +26,7 @@ decap and SRAMs left out (run ``outline-55`` in ``runs/``).
    * - fie_top
      - once
      - 10,000 / 10,000 cells
-     - 32,381 / 31,732 cells
+     - 31,319 / 31,575 cells
      - none
    * - fie_slice
      - 4 times
@@ -41,15 +41,15 @@ decap and SRAMs left out (run ``outline-55`` in ``runs/``).
    * - Engine
      -
      - 108,000 / 116,500 cells
-     - 129,079 / 132,628 cells
+     - 128,017 / 132,471 cells
      - 10 SRAMs
 
 The partitions came out close to their estimates. The top did not, because
 the estimate counted its registers and logic (11,522 cells after synthesis)
-and left out what the layout adds around them. Of the 32,381 cells of the
-base top, 10,243 are hold delay cells, mostly behind the input ports (4,600)
+and left out what the layout adds around them. Of the 31,319 cells of the
+base top, 9,205 are hold delay cells, mostly behind the input ports (4,613)
 and on the partitions' outputs into the top's registers; 4,884 are taps;
-2,814 buffer the ports, and 1,224 repeat the obs_ runs in the channels
+2,813 buffer the ports, and 1,224 repeat the obs_ runs in the channels
 (``runs/top-cells.rst``).
 
 The size parameter ``SLOTS`` (override slots per copy) is accepted from 2 to 6.

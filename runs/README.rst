@@ -117,3 +117,12 @@ Each run has a short record beside this file.
      - n/a
      - n/a
      - placed cells by kind; 34,913 to 32,381 (base)
+   * - `outline-55 <outline-55.rst>`_
+     - 5acaced
+     - fie_slice, fie_observer, fie_top (drop, 55% outline)
+     - whole sign-off, GDS
+     - +256 / +312 / +78 ps
+     - +9.9 / +7.7 / +10.3 ps (fast)
+     - 0 / 0 / 40 edges, all with free tracks
+     - 0 router; no judged deck marker; top failed slew at 6 pins
+     - 19,398, 55.2%; 18,020, 54.6%; 31,575 top cells
