@@ -54,6 +54,19 @@ EQUIV_LIBS = $(wildcard $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ S
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Content stamps. A stage that reads committed files depends on a stamp that holds their checksums, and
+# the stamp is rewritten only when a checksum, a name or the number of files changes. A checkout laid
+# anew over an old build folder, whose files all have new dates, then rebuilds only what changed.
+# $(1): stamp file, $(2): the files, under PROJECT_DIR
+define content_stamp_rule
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@cd $(PROJECT_DIR) && sha256sum $$(sort $$(patsubst $(PROJECT_DIR)/%,%,$(2))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+endef
+.PHONY: FORCE
+FORCE:
+
 define level_rules
 # $(1): level name
 $(1)_RESULTS := $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
@@ -65,7 +78,12 @@ $(1)_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) check-final-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) equiv-place-$(1) equiv-final-$(1) clean-$(1)
 synth-$(1): $(PROJECT_DIR)/build/$(1)/synth/$(1).v
 
-$(PROJECT_DIR)/build/$(1)/synth/$(1).v: $(call rtl_files,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(SYNTH_SCRIPT)
+$(call content_stamp_rule,$(PROJECT_DIR)/build/$(1)/stamps/synth,$(call rtl_files,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(SYNTH_SCRIPT))
+$(call content_stamp_rule,$(PROJECT_DIR)/build/$(1)/stamps/sdc,$(PROJECT_DIR)/constraints/$(1).sdc)
+$(call content_stamp_rule,$(PROJECT_DIR)/build/$(1)/stamps/place,$(PLACE_SETTINGS) $(wildcard $(PROJECT_DIR)/flow/$(1)/*) $(PROJECT_DIR)/constraints/$(1).sdc)
+$(call content_stamp_rule,$(PROJECT_DIR)/build/$(1)/stamps/cts,$(CTS_SETTINGS))
+
+$(PROJECT_DIR)/build/$(1)/synth/$(1).v: $(PROJECT_DIR)/build/$(1)/stamps/synth
 	$$(run_synthesis)
 $(PROJECT_DIR)/build/$(1)/synth/$(1).v: export DESIGN_NAME = $(1)
 $(PROJECT_DIR)/build/$(1)/synth/$(1).v: export PLATFORM_DIR = $(PLATFORM_DIR)
@@ -83,18 +101,18 @@ $$($(1)_RESULTS)/1_2_yosys.v: $(PROJECT_DIR)/build/$(1)/synth/$(1).v
 	mkdir -p $$(dir $$@)
 	rm -f $$($(1)_RESULTS)/1_synth.* $$($(1)_RESULTS)/[23]_*
 	cp $$< $$@
-$$($(1)_RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/$(1).sdc
+$$($(1)_RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/build/$(1)/stamps/sdc
 	mkdir -p $$(dir $$@)
 	rm -f $$($(1)_RESULTS)/1_synth.* $$($(1)_RESULTS)/[23]_*
-	cp $$< $$@
+	cp $(PROJECT_DIR)/constraints/$(1).sdc $$@
 
 # The stock flow does not see its hooks and settings change, so a change of
 # them clears the stages from the first that they touch.
-$(PROJECT_DIR)/build/$(1)/flow_settings.stamp: $(PLACE_SETTINGS) $(wildcard $(PROJECT_DIR)/flow/$(1)/*) $(PROJECT_DIR)/constraints/$(1).sdc
+$(PROJECT_DIR)/build/$(1)/flow_settings.stamp: $(PROJECT_DIR)/build/$(1)/stamps/place
 	rm -f $$($(1)_RESULTS)/[23456]_*
 	mkdir -p $$(dir $$@)
 	touch $$@
-$(PROJECT_DIR)/build/$(1)/cts_settings.stamp: $(CTS_SETTINGS) $(PROJECT_DIR)/build/$(1)/flow_settings.stamp
+$(PROJECT_DIR)/build/$(1)/cts_settings.stamp: $(PROJECT_DIR)/build/$(1)/stamps/cts $(PROJECT_DIR)/build/$(1)/flow_settings.stamp
 	rm -f $$($(1)_RESULTS)/[456]_*
 	touch $$@
 

@@ -12,7 +12,8 @@ TOP_NUM_CORES := 8
 
 # Partition views: the abstract and one Liberty view per corner, from the partition flow. The partition
 # writes its final layout and then its views, so a copy is taken only while the abstract's outline
-# matches the final DEF, and all four files are copied together.
+# matches the final DEF. The partition writes its views again at every make, so a file is copied only
+# where its content differs, and the top is laid out again only for a changed partition.
 partition_views = $(PROJECT_DIR)/build/$(1)/views
 partition_def = $(PROJECT_DIR)/build/$(1)/final/$(1).def
 VIEW_CORNERS := slow typical fast
@@ -28,7 +29,10 @@ $(addprefix $(TOP_VIEWS)/,$(call partition_view_files,$(1))) &: \
 	if [ "$$$$lef" != "$$$$def" ]; then \
 	  echo "$(1): abstract outline $$$$lef differs from the final DEF $$$$def; the partition is being rebuilt"; exit 1; fi
 	mkdir -p $(TOP_VIEWS)
-	cp $(addprefix $(call partition_views,$(1))/,$(call partition_view_files,$(1))) $(TOP_VIEWS)/
+	for file in $(call partition_view_files,$(1)); do \
+	  cmp -s $(call partition_views,$(1))/$$$$file $(TOP_VIEWS)/$$$$file || \
+	    cp $(call partition_views,$(1))/$$$$file $(TOP_VIEWS)/ || exit 1; \
+	done
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call partition_view_rules,$(p))))
@@ -37,8 +41,12 @@ $(foreach p,$(PARTITIONS),$(eval $(call partition_view_rules,$(p))))
 TOP_RTL_ALL = $(sort $(foreach level,top slice observer,$(call rtl_files,fie_$(level))))
 TOP_RTL = $(filter %_pkg.sv,$(TOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TOP_RTL_ALL))
 
-$(TOP_BUILD)/synth/fie_top.v: $(TOP_RTL) $(PROJECT_DIR)/constraints/fie_top.sdc \
-    $(PROJECT_DIR)/tools/fie_top_synth.tcl $(TOP_VIEW_FILES)
+# Committed inputs count by content (content_stamp_rule in the Makefile), built ones by date
+$(eval $(call content_stamp_rule,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) $(PROJECT_DIR)/constraints/fie_top.sdc \
+  $(PROJECT_DIR)/tools/fie_top_synth.tcl))
+$(eval $(call content_stamp_rule,$(TOP_BUILD)/stamps/sdc,$(PROJECT_DIR)/constraints/fie_top.sdc))
+
+$(TOP_BUILD)/synth/fie_top.v: $(TOP_BUILD)/stamps/synth $(TOP_VIEW_FILES)
 	$(run_synthesis)
 $(TOP_BUILD)/synth/fie_top.v: SYNTH_SCRIPT = $(PROJECT_DIR)/tools/fie_top_synth.tcl
 $(TOP_BUILD)/synth/fie_top.v: export DESIGN_NAME = fie_top
@@ -61,9 +69,9 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/fie_top/config.mk WORK_HOME
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/fie_top.v
 	mkdir -p $(dir $@)
 	cp $< $@
-$(TOP_RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/fie_top.sdc
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_BUILD)/stamps/sdc
 	mkdir -p $(dir $@)
-	cp $< $@
+	cp $(PROJECT_DIR)/constraints/fie_top.sdc $@
 
 # Later stages go on from the database of the stage before. The stock tree step starts from 3_place.odb,
 # which the flow would copy from detailed placement without its timing repair, so the repaired placement
@@ -76,7 +84,10 @@ TOP_PLACE_SETTINGS := $(filter-out $(TOP_CTS_HOOKS) %/flat_timing.tcl %/power_so
   $(wildcard $(PROJECT_DIR)/flow/fie_top/*)) $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(wildcard $(PROJECT_DIR)/tools/fie_top_*.tcl) \
   $(PROJECT_DIR)/constraints/fie_top.sdc
 
-$(TOP_BUILD)/flow_settings.stamp: $(TOP_PLACE_SETTINGS)
+$(eval $(call content_stamp_rule,$(TOP_BUILD)/stamps/place,$(TOP_PLACE_SETTINGS)))
+$(eval $(call content_stamp_rule,$(TOP_BUILD)/stamps/cts,$(TOP_CTS_HOOKS)))
+
+$(TOP_BUILD)/flow_settings.stamp: $(TOP_BUILD)/stamps/place
 	rm -f $(TOP_RESULTS)/[23456]_*
 	mkdir -p $(dir $@)
 	touch $@
@@ -89,7 +100,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_PLACED)
 	rm -f $(TOP_RESULTS)/[456]_*
 	cp $< $@
 
-$(TOP_BUILD)/cts_settings.stamp: $(TOP_CTS_HOOKS) $(TOP_BUILD)/flow_settings.stamp
+$(TOP_BUILD)/cts_settings.stamp: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/flow_settings.stamp
 	rm -f $(TOP_RESULTS)/[456]_*
 	mkdir -p $(dir $@)
 	touch $@
