@@ -68,6 +68,8 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FIE_TOP_FLOW)/global_place_post.tcl
 export FIE_TOP_REPEATER = BUFx6f_ASAP7_75t_L
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FIE_TOP_FLOW)/dont_use.tcl
+# The placement step's design repair sees the scan enable's nets (scan_enable.tcl)
+export PRE_RESIZE_TCL = $(FIE_TOP_FLOW)/resize_pre.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree: BUFx12 cells with the skew bounded, since the tree builder otherwise spends skew on slack

@@ -4,6 +4,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
+# Slew is measured with scan_en free, as a switching net, so that the scan enable's nets count; the
+# session writes no constraints (scan_enable.tcl gives the reason)
+source $::env(FIE_TOP_FLOW)/scan_enable.tcl
+fie_free_scan_enable
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

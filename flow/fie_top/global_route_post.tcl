@@ -16,9 +16,20 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 set_propagated_clock [all_clocks]
 
+# Slew is repaired with scan_en free in both modes, so that the scan enable's nets count (scan_enable.tcl)
+source $::env(FIE_TOP_FLOW)/scan_enable.tcl
+proc repair_slew {} {
+  fie_free_scan_enable {func shift}
+  set_mode func
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(FIE_TOP_ROUTE_SLEW_MARGIN) -verbose
+  fie_hold_scan_enable {func shift}
+  set_mode func
+  estimate_parasitics -global_routing
+}
+
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(FIE_TOP_ROUTE_SLEW_MARGIN) -verbose
+repair_slew
 repair_timing_helper -max_buffer_percent 50
 
 # Hold repair puts delay cells of weak drive at the start of long wires (rb_rdata from the partitions to
@@ -26,8 +37,7 @@ repair_timing_helper -max_buffer_percent 50
 # them, and hold after that where a larger driver took back some of the delay. Hold is repaired only if
 # an end then misses the margin: the repair otherwise pads ends that already meet it, 3,301 buffers in
 # one run.
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(FIE_TOP_ROUTE_SLEW_MARGIN) -verbose
+repair_slew
 proc worst_hold {} {
   set worst 1e30
   foreach scene {slow fast shift_slow shift_fast} {
@@ -50,7 +60,12 @@ estimate_parasitics -global_routing
 foreach scene {slow fast shift_slow shift_fast} {
   report_checks -path_delay min_max -scene $scene -group_path_count 1 -format end
 }
+fie_free_scan_enable {func shift}
+set_mode func
+estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
+fie_hold_scan_enable {func shift}
+set_mode func
 
 # obs_ runs over the partitions
 # Each run goes straight down its lane, which over a partition is M7, the only layer free there, and
