@@ -3,10 +3,29 @@
 # sign-off of every level.
 
 CI_OUT := $(PROJECT_DIR)/build/ci
+CI_PARTS := check-own check-bench check-drop check-early
 
 .PHONY: check check-model check-own check-bench check-drop check-flow check-early
 
-check: check-model check-own check-bench check-drop check-flow check-early
+# After the model's tests, the four parts run side by side, each by a make of its own with its log in
+# build/ci, because each takes minutes and none reads what another writes. The log of a part that
+# fails is printed at its end.
+check: check-model
+	mkdir -p $(CI_OUT)
+	set --; \
+	for part in $(CI_PARTS); do \
+	  $(MAKE) --no-print-directory $$part > $(CI_OUT)/$$part.log 2>&1 & set -- "$$@" $$!; \
+	done; \
+	status=0; \
+	for part in $(CI_PARTS); do \
+	  if wait $$1; then \
+	    echo "$$part: passed"; tail -n 3 $(CI_OUT)/$$part.log; \
+	  else \
+	    echo "$$part: FAILED"; tail -n 40 $(CI_OUT)/$$part.log; status=1; \
+	  fi; \
+	  shift; \
+	done; \
+	exit $$status
 
 check-model:
 	$(PYTHON) scripts/seeds.py --check > /dev/null
