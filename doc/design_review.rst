@@ -24,10 +24,10 @@ takes the burst field out of the model's record and the field test fails.
      - Covered by
    * - R1
      - Window end at cycle T. Slices see win_end and refill from about T+3,
-       so new obs_ values reach the observer by T+6 while records are written
+       so new ``obs_`` values reach the observer by T+6 while records are written
        from T+2 to T+17. Half the records would carry the next fault's id.
      - high
-     - The observer snapshots every copy's obs_ fields and compare state in
+     - The observer snapshots every copy's ``obs_`` fields and compare state in
        the strobe_sig cycle and writes records from the snapshot. A window
        that closes before the previous records are written sets OVERRUN.
      - ``workload``, ``model_campaign`` (every record's fault id);
@@ -112,7 +112,7 @@ takes the burst field out of the model's record and the field test fails.
        both first cuts at RTL freeze.
      - Utilization in the floorplan check
    * - R12
-     - Index, step, valid and ql_ have one set of pins mid-stack but feed
+     - Index, step, valid and ``ql_`` have one set of pins mid-stack but feed
        slices up to 174 um away.
      - medium
      - Their stage-1 registers are replicated per slice at its latitude;
@@ -135,7 +135,7 @@ takes the burst field out of the model's record and the field test fails.
        fire together)
    * - S2
      - The final drop's burst-width counters need the fault's burst width,
-       which the frozen obs_ pins do not carry.
+       which the frozen ``obs_`` pins do not carry.
      - high
      - obs_burst (2 bits per copy) is reserved in the base, driven 0, and
        carried into the record.

@@ -13,7 +13,8 @@ Levels
 
 The estimates are those that the engine was planned with. The measured
 counts are the placed cells of the final layouts, taps included and fill,
-decap and SRAMs left out (run ``outline-55`` in ``runs/``).
+decap and SRAMs left out (run ``outline-55`` in ``runs/``, top at commit
+40ef53d).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ decap and SRAMs left out (run ``outline-55`` in ``runs/``).
    * - fie_top
      - once
      - 10,000 / 10,000 cells
-     - 31,319 / 31,575 cells
+     - 30,419 / 30,824 cells
      - none
    * - fie_slice
      - 4 times
@@ -41,15 +42,15 @@ decap and SRAMs left out (run ``outline-55`` in ``runs/``).
    * - Engine
      -
      - 108,000 / 116,500 cells
-     - 128,017 / 132,471 cells
+     - 127,117 / 131,720 cells
      - 10 SRAMs
 
 The partitions came out close to their estimates. The top did not, because
 the estimate counted its registers and logic (11,522 cells after synthesis)
-and left out what the layout adds around them. Of the 31,319 cells of the
-base top, 9,205 are hold delay cells, mostly behind the input ports (4,613)
+and left out what the layout adds around them. Of the 30,419 cells of the
+base top, 8,377 are hold delay cells, mostly behind the input ports (4,854)
 and on the partitions' outputs into the top's registers; 4,884 are taps;
-2,813 buffer the ports, and 1,224 repeat the obs_ runs in the channels
+2,814 buffer the ports, and 1,224 repeat the ``obs_`` runs in the channels
 (``runs/top-cells.rst``).
 
 The size parameter ``SLOTS`` (override slots per copy) is accepted from 2 to 6.
@@ -152,8 +153,8 @@ slice closes the fill bank, and ql_ready falls at the slice's pin within 2
 cycles. If the drain bank is empty the slice swaps at once and ql_ready rises
 again.
 
-The obs_ outputs are steady within a window: they change only in a refill
-and while the fault's first firing is recorded. win_end and ql_ entries that
+The ``obs_`` outputs are steady within a window: they change only in a refill
+and while the fault's first firing is recorded. win_end and ``ql_`` entries that
 arrive together are both taken; the entries go to the fill bank.
 
 fie_observer
@@ -194,10 +195,10 @@ fie_observer
      - in/out
      - Scan; scan_out tied low in the RTL.
 
-The obs_ inputs seen by the observer's snapshot must include every firing of
+The ``obs_`` inputs seen by the observer's snapshot must include every firing of
 segments that entered the top at least 8 cycles before strobe_sig, and must not
 yet show the refill that the same strobe_sig starts. The top's pipeline depths
-for win_end and obs_ are chosen to keep both.
+for win_end and ``obs_`` are chosen to keep both.
 
 Register bus
 ~~~~~~~~~~~~
@@ -362,7 +363,7 @@ The die is the partition stack plus the top's own areas: a west column
 (port registers, stage-1 replicas and the step counter), an east column of the
 same width (output port registers and the result path), a north strip of
 15 um (register port and clk_reg domain), a south strip of 7 um (scan ports),
-and channels between partitions, which hold the rb_, win_end and obs_
+and channels between partitions, which hold the ``rb_``, win_end and ``obs_``
 pipeline registers and repeaters. The first cut took columns of 6 to 8 um and
 came to about 82 x 585 um.
 
@@ -379,7 +380,7 @@ Routing layers
 
 Partitions route on M1 to M6 and the top on M1 to M7; M8 and M9 carry only
 power. Partition pins are on M4 and M6 on the west and east edges and on M5
-on the north and south edges. The top routes obs_ and rb_ over the partitions
+on the north and south edges. The top routes ``obs_`` and ``rb_`` over the partitions
 on M7.
 
 Budgets
@@ -394,11 +395,11 @@ three classes:
 
 - Lane paths (seg_in_data, seg_out_data) are a register, up to 25 um of wire
   and a register.
-- Index, step, valid and ql_ enter mid-stack and reach slices up to 180 um
+- Index, step, valid and ``ql_`` enter mid-stack and reach slices up to 180 um
   away. Their stage-1 registers are replicated per slice at the slice's
   latitude, so the pin-to-register path spends the input budget on
   repeaters.
-- obs_, win_end and rb_ cross up to 500 um and get a pipeline register in a
+- ``obs_``, win_end and ``rb_`` cross up to 500 um and get a pipeline register in a
   channel. The cycles that these registers add are counted in the
   specification (minimum window gap, snapshot timing, register access time).
 

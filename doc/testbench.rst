@@ -59,6 +59,30 @@ the design's list from four starting states on two netlists. An extra bench
 counts for the coverage and mutant checks of a sign-off run, but not at a
 release, where the design's list alone is judged.
 
+With the design's list alone, runs of the bench and mutant checks at commit
+20f3537, on copies of the base configurations without their extra bench,
+caught these mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - fie_slice
+     - 28
+     - 18
+   * - fie_observer
+     - 29
+     - 14
+   * - fie_top
+     - 28
+     - 19
+
+The observer's control figure sits exactly on the bar. Five of its six
+survivors are counter mutants that ``counters`` and ``statistics`` catch,
+and the sixth is the upper-bit mutant described below.
+
 Slice and top
 -------------
 
@@ -91,7 +115,7 @@ commit never sees the two differ.
 
 **Top, observer channel enable** (``fie_top_register_control.sv``,
 ``g_request[4].channel_enable`` inverted). The mutant loads the observer's
-rb_ request registers in every cycle except the one meant for them. The held
+``rb_`` request registers in every cycle except the one meant for them. The held
 address, direction and write data are captured two cycles before that cycle
 and stay unchanged until the access is acknowledged, so the registers hold the
 right values whenever rb_valid is 1, and the observer uses them only then.

@@ -18,7 +18,7 @@ at commit 4b9c992 with the ECO stage of d911cac. All three give SIGNOFF PASS::
 
 Two things failed on the way.
 
-The first routed top broke the slew limit on two obs_ nets from slice 2 to
+The first routed top broke the slew limit on two ``obs_`` nets from slice 2 to
 the channel below it (``obs_repeater5820/A`` 382 ps and ``obs_repeater7014/A``,
 against 320 ps). The router had taken each 124 um stretch through the west
 column on M2 to M4 (178 um of wire, 78 um of it on M3) instead of straight

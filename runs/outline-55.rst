@@ -20,7 +20,7 @@ netlist to 55% within half a point, and its test cases fail at both ends
 Fixes at the cause
 ------------------
 
-**obs_ runs on M7.** In the old top the router took two 124 um obs_
+**obs_ runs on M7.** In the old top the router took two 124 um ``obs_``
 stretches through the west column on M2 to M4 instead of straight down on
 M7, and the slew ECO had to mend them. Each of the 408 runs that cross a
 slice now has an M7 lane of its own, spread over the free M7 tracks above
@@ -29,18 +29,20 @@ lane in every channel below its register (``flow/fie_top/channel_registers.tcl``
 The strips between die and core are closed to vertical routing, and a check
 after global routing fails the step if any run goes round a partition::
 
-    channel registers: 544 obs_ registers moved below their slices (0 not read by the observer), 1224 repeaters on 408 lanes of 426, 1632 nets held
-    obs_ runs over the partitions: 816, 212 of them on lanes in the east column, 3 moved to other M7 tracks, 0 round a partition
+    channel registers: 544 ``obs_`` registers moved below their slices (0 not read by the observer), 1224 repeaters on 408 lanes of 426, 1632 nets held
+    ``obs_`` runs over the partitions: 816, 212 of them on lanes in the east column, 3 moved to other M7 tracks, 0 round a partition
     eco: 0 pins over the slew limit:
 
-Every ``make`` of a level rewrites the partitions' views, which are phony
-targets, so the top is laid out again from placement each time, with the
-same result at its fixed thread count. That costs about five minutes a run
-and is left as it is.
+Every ``make`` of a level used to rewrite the partitions' views and so lay
+the top out again from placement. Since commit e4b2670 the top copies a view
+only where its content differs, and every stage that reads committed files
+depends on checksums of them rather than their dates.
 
-The ECO stage stays as the last stage of both revisions, and in every top
-built in this outline it reported nothing to mend. Sign-off still found six
-pins over the slew limit in the drop's top (below).
+The ECO stage stays as the last stage of both revisions. In the tops of
+5acaced it reported nothing to mend while sign-off found six pins over the
+slew limit in the drop's top (below), because the scan enable's nets were
+hidden from the flow's slew checks by case analysis. That is fixed at commit
+20f3537 (``scan-enable-slew.rst``).
 
 **Scan links.** The top's chains are stitched again by clock-tree leaf right
 after the tree, which took the scan-link hold cells from about 3,200 to 250.
@@ -52,7 +54,7 @@ The top's cells by kind, and the causes that were not removable, are in
 ``top-cells.rst``.
 
 **Global routing.** The top's global route used to end 1,501 gcell edges
-over the adjusted capacity. With the obs_ lanes and M4 to M7 keeping more of
+over the adjusted capacity. With the ``obs_`` lanes and M4 to M7 keeping more of
 their tracks (``flow/fie_top/fastroute.tcl``), the base top of 983df1a ended
 at 8 edges after the first route and 10 after the last repair, and the
 drop's top of 5acaced at 32 and 40, each by one track or two and each with

@@ -82,7 +82,7 @@ routing and not kept:
 The overflow sits where the west column's vertical layers are full (0 to 3
 free tracks a gcell beside the north end of slice 2, with the register
 control's and the load unit's nets running along the column) and in the
-channel above the observer, where the obs_ lanes of the east column turn to
+channel above the observer, where the ``obs_`` lanes of the east column turn to
 their pins. Wider columns cleared the first route but not the edges that
 the last hold repair adds. Deferring the whole hold repair to global
 routing saved only 660 of about 9,400 delay cells (8,709 against 4,577 and

@@ -7,7 +7,9 @@ routed top of commit 99ba79d held 31,706 placed cells. ``make top-cells``
 do: a hold delay cell is classed by where its chain starts and ends, a
 register by its name, and the rest by master. The counts below are from the
 final layouts of the commits named, built at 8 threads. 104c957 has the
-restitched scan chains and the obs_ lanes, 5292b6e the taps below as well.
+restitched scan chains and the ``obs_`` lanes, 5292b6e the taps below as well,
+and 40ef53d the sweep of idle buffers and the scan enable's slew repair
+(``scan-enable-slew.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -17,18 +19,26 @@ restitched scan chains and the obs_ lanes, 5292b6e the taps below as well.
      - 104c957, base
      - 5292b6e, base
      - 5292b6e, drop
+     - 40ef53d, base
+     - 40ef53d, drop
    * - Registers, port and pipeline
      - 5,201
      - 5,201
      - 5,201
      - 5,201
-   * - Registers, obs_ channel
+     - 5,201
+     - 5,201
+   * - Registers, ``obs_`` channel
      - 544
      - 544
      - 544
      - 544
-   * - obs_ repeaters
+     - 544
+     - 544
+   * - ``obs_`` repeaters
      - 816
+     - 1,224
+     - 1,224
      - 1,224
      - 1,224
      - 1,224
@@ -37,29 +47,41 @@ restitched scan chains and the obs_ lanes, 5292b6e the taps below as well.
      - 4,435
      - 4,600
      - 4,363
+     - 4,854
+     - 4,641
    * - Hold cells on scan links
      - about 3,200
      - 225
      - 250
      - 271
-   * - Hold cells ahead of obs_ channel registers
+     - 203
+     - 254
+   * - Hold cells ahead of ``obs_`` channel registers
      - about 1,400
      - 1,173
      - 1,419
      - 1,499
+     - 1,340
+     - 977
    * - Other hold cells
      - about 4,300
      - 2,831
      - 3,974
      - 3,463
+     - 1,980
+     - 2,853
    * - Port buffers
      - about 2,200
      - 2,813
      - 2,814
      - 2,813
+     - 2,814
+     - 2,812
    * - Taps and row ends
      - 9,240
      - 9,114
+     - 4,884
+     - 4,884
      - 4,884
      - 4,884
    * - Clock tree and clock gates
@@ -67,21 +89,29 @@ restitched scan chains and the obs_ lanes, 5292b6e the taps below as well.
      - 504
      - 528
      - 528
+     - 468
+     - 547
    * - Repair buffers
      - 1,143
      - 1,165
      - 1,249
      - 1,249
+     - 1,215
+     - 1,191
    * - Logic gates
      - about 5,000
      - 5,684
      - 5,694
      - 5,693
+     - 5,692
+     - 5,696
    * - Placed cells
      - 31,706
      - 34,913
      - 32,381
      - 31,732
+     - 30,419
+     - 30,824
 
 The first column was counted by hand from the 99ba79d layout, before the
 script sorted hold chains, so its hold and buffer rows are approximate.
@@ -100,10 +130,10 @@ after the tree (``flow/fie_top/scan_restitch.tcl``): each leaf's flops run
 one after another and only 250 to 300 of the 5,703 links cross leaves.
 Scan-link hold cells fell to 225.
 
-obs_ repeaters
---------------
+``obs_`` repeaters
+------------------
 
-Each of the 408 obs_ runs that cross a slice on the way to the observer now
+Each of the 408 ``obs_`` runs that cross a slice on the way to the observer now
 has a lane of its own on M7 and a repeater in every channel below its
 register, the one above the observer included, so that the router can't take
 a stretch round a partition. That adds one repeater a run (816 to 1,224), and
@@ -138,7 +168,7 @@ Hold cells on the partitions' outputs
 -------------------------------------
 
 Most of the other hold cells (1,395 of 2,831 in the base) and those ahead of
-the obs_ channel registers sit between a partition output and a top register.
+the ``obs_`` channel registers sit between a partition output and a top register.
 The same 5% derates apply to the whole of the top's tree and the partition's
 own tree, while the partition's fast view gives the short clock-to-output of
 its output registers. These are not removable by floorplan or constraints
