@@ -126,3 +126,21 @@ Each run has a short record beside this file.
      - 0 / 0 / 40 edges, all with free tracks
      - 0 router; no judged deck marker; top failed slew at 6 pins
      - 19,398, 55.2%; 18,020, 54.6%; 31,575 top cells
+   * - `scan-enable-slew <scan-enable-slew.rst>`_
+     - 20f3537
+     - fie_top, both revisions
+     - GDS; electrical and slack checks
+     - +118 / +48 ps (base / drop top)
+     - +8.7 / +8.9 ps (fast)
+     - 8 / 30 edges, all with free tracks
+     - 0 router; slew ECO found nothing
+     - n/a
+   * - `release-1.0 <release-1.0.rst>`_
+     - d4a0b5a
+     - every level of both revisions
+     - ``make signoff`` from a clean clone, release bars
+     - +222 / +317 / +118 ps; drop +256 / +312 / +48 ps
+     - +8.8 / +9.7 / +8.7 ps; drop +9.9 / +7.7 / +8.9 ps (fast)
+     - 0 / 0 / 8 edges; drop 0 / 0 / 30, all with free tracks
+     - 0 router; no judged deck marker
+     - 18,420 / 17,734 / 25,535; drop 19,398 / 18,020 / 25,940

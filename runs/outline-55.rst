@@ -124,6 +124,12 @@ does, is open; the drop's own checks did not run, because ``make`` stopped
 at this failure. ``runs/signoff.csv`` holds the figures that this failed run
 wrote for ``fie_top-drop``.
 
+The release run of commit d4a0b5a (``release-1.0.rst``), from a clean clone,
+closed what these runs left open: the tops rebuilt with the scan enable's
+slew fix (``scan-enable-slew.rst``), every level of both revisions with
+SIGNOFF PASS at the release bars, the drop's own checks and flat timing, and
+``make signoff`` from a clean clone in this outline.
+
 The mutant checks of these runs count the extra bench (``doc/testbench.rst``):
 fie_slice 29 of 30 and 18 of 20 in control logic, fie_observer 30 of 30 and
 19 of 20, fie_top 28 of 30 and 19 of 20. The survivors are the ones that
@@ -238,10 +244,29 @@ all placed cells but fill and decap.
      - 40
      - 338,958
      - 31,575
+   * - fie_top base, release 1.0 (d4a0b5a)
+     - 91.53 x 621.27
+     - n/a
+     - +117.6 ps
+     - +8.7 ps
+     - 8
+     - 338,711
+     - 30,419
+   * - fie_top drop, release 1.0 (d4a0b5a)
+     - 91.53 x 621.27
+     - n/a
+     - +47.8 ps
+     - +8.9 ps
+     - 30
+     - 338,899
+     - 30,824
 
-The top lost 8 ps of setup and 2.5 ps of hold, and its port registers now
-spread to 46.4 ps from the mean arrival (13.9 ps before) against the 50 ps
-limit, the thinnest margin of the run. The slice's static IR drop rose from
+The top of 983df1a lost 8 ps of setup and 2.5 ps of hold, and its port
+registers spread to 46.4 ps from the mean arrival (13.9 ps before) against
+the 50 ps limit. In the release the base top's port registers lie within
+16.6 ps and the drop's within 21.7 ps. The drop top's setup fell from +78.3 to
++47.8 ps once the scan enable's slew repair changed its layout, on a path from the result_ready
+port into a clock gate (``release-1.0.rst``). The slice's static IR drop rose from
 0.27% to 0.55% in the smaller outline, within the 1% limit, and the top's to
 1.18% against 2%.
 
@@ -252,4 +277,4 @@ The DRC deck ran on a sample of windows at each level (126 of the top's 630),
 and markers in the 15 rules that stock ASAP7 blocks also break were not
 judged. ASAP7 has no LVS deck or antenna rules. The extra bench counts in the
 mutant and coverage checks of these runs but not at a release. ``make
-signoff`` from a clean clone was not run in this outline.
+signoff`` from a clean clone in this outline is the release run.
