@@ -150,6 +150,15 @@ routing ended 8 gcell edges over the adjusted capacity in the base top and
 30 in the drop, each by one track and with free tracks; the router then
 reported no violation at any level.
 
+Hand-off
+--------
+
+``make handoff`` and ``make drop-handoff`` then ran in the same clone (1.7
+and about 2 minutes) and wrote the ten files of every level of both
+revisions: GDS, abstract LEF, Liberty at the slow, typical and fast corners,
+netlist, SPEF, the flow's final SDC, the project's SDC by mode and the scan
+chain list. The views were not read back into a chip-level session.
+
 Not checked
 -----------
 
