@@ -7,7 +7,10 @@ every record and every register it reads against a model of the interface
 specification (``tb/fie_tb_model_pkg.sv``). A run is chosen with ``+test=``
 and ``+seed=``. The design's bench lists twelve runs, which is as many as
 sign-off takes there, so further runs are listed as an extra bench in the
-sign-off configurations.
+sign-off configurations. The ``records`` run of the design's list starts with
+the counter sequence of the ``counters`` run below, from the reset state that
+the sequence needs, and then runs its own checks, so that a release, which
+judges the design's list alone, counts the counter sequence too.
 
 Runs beyond the twelve
 ----------------------
@@ -44,7 +47,8 @@ Runs beyond the twelve
        copies 0 and 12 first, so that the writer's pick skips whole groups.
        Then every histogram bin and every class past 256 records, CLEAR with
        every counter above 0, and counting again after CLEAR (9,420 records
-       before CLEAR).
+       before CLEAR). Not an extra run any more: the ``records`` run of the
+       design's list starts with this sequence.
    * - ``statistics``
      - Bins 0, 3 and 5 past 65,536 records each, so that the upper halves of
        their counters and of CLASS_COUNT 1 take carries, then CLEAR (196,800
@@ -52,7 +56,8 @@ Runs beyond the twelve
        BURST_COUNT 3 counts every record as well.
 
 The runs ``late``, ``load_select``, ``flip_octet`` and ``counters`` take well
-under three seconds each in the base revision; the drop's ``flip_octet``
+under three seconds each in the base revision (the counter sequence adds
+about 42,000 cycles and 1.6 s to the ``records`` run); the drop's ``flip_octet``
 repeats its rounds four times. ``statistics`` runs for about 350,000 clk_emu
 cycles (about 19 s), which is too long for the gate-level check that repeats
 the design's list from four starting states on two netlists. An extra bench

@@ -85,8 +85,8 @@ patch = "tests/faults/s2_record_without_burst.patch"
 command = "python3 -m pytest -q tests/model/test_fields.py"
 says = "FAILED tests/model/test_fields.py::test_record_field_position[burst]"
 
-# Counter runs kept out of the design's run list, which holds twelve already: the short one is
-# a candidate for that list, the long one (about 350,000 cycles) stays here.
+# The long counter run (about 350,000 cycles) is kept out of the design's run list, which holds
+# twelve already; the short counter sequence runs at the end of the records run of that list.
 [[extra_bench]]
 top = "fie_tb"
 files = [
@@ -112,4 +112,4 @@ files = [
 ]
 inc = []
 timescale = "1ns/1ps"
-plusargs = ["+test=counters +seed=11", "+test=statistics +seed=12 +watchdog_us=1000"]
+plusargs = ["+test=statistics +seed=12 +watchdog_us=1000"]

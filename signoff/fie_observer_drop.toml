@@ -72,8 +72,8 @@ what = "unread_input"
 names = ["rb_wdata"]
 reason = "OBS_CONTROL is the only writable register, and it reads write data bit 1 (CLEAR) and bits 11:8 (HIST_SHIFT); bit 0 (FLUSH) is accepted without effect and the other bits are reserved"
 
-# Counter runs kept out of the design's run list, which holds twelve already: the short one is
-# a candidate for that list, the long one (about 350,000 cycles) stays here.
+# The long counter run (about 350,000 cycles) is kept out of the design's run list, which holds
+# twelve already; the short counter sequence runs at the end of the records run of that list.
 [[extra_bench]]
 top = "fie_tb"
 files = [
@@ -99,4 +99,4 @@ files = [
 ]
 inc = ["build/drop/src"]
 timescale = "1ns/1ps"
-plusargs = ["+test=counters +seed=11", "+test=statistics +seed=12 +watchdog_us=1000"]
+plusargs = ["+test=statistics +seed=12 +watchdog_us=1000"]

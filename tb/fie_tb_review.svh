@@ -112,8 +112,8 @@
              records_discarded, late_flags_expected);
   endtask
 
-  // Records: a short campaign drained without FLUSH, both buffers full with result_ready
-  // held 0, then CLEAR.
+  // Records: the counter sequence, then a short campaign drained without FLUSH, both buffers
+  // full with result_ready held 0, then CLEAR.
   task automatic run_records();
     window_plan plan;
     window_plan plans [$];
@@ -121,7 +121,13 @@
     logic [31:0] drops;
     int windows;
     int faults [SLICES];
+    int unsigned counted;
     startup();
+
+    // the counter sequence of the counters run first, from the reset state that it needs
+    counters_sequence();
+    counted = records_received;
+
     reg_write(ADDR_OBS_CONTROL, 32'h200);
     model.hist_shift = 2;
 
@@ -143,8 +149,8 @@
     end
     drain_records(200);
     check_records_done("short campaign");
-    if (records_received != 9) begin
-      fail($sformatf("short campaign: %0d records drained, expected 9", records_received));
+    if (records_received - counted != 9) begin
+      fail($sformatf("short campaign: %0d records drained, expected 9", records_received - counted));
     end
 
     // FLUSH with an empty active buffer gives nothing

@@ -280,8 +280,14 @@
   endfunction
 
   task automatic run_counters();
-    longint started;
     startup();
+    counters_sequence();
+  endtask
+
+  // The counter sequence from any idle state with every record drained: the writer's pick over
+  // whole groups, every bin and class past 256 records, CLEAR, and counting again after it.
+  task automatic counters_sequence();
+    longint started;
     reg_write(ADDR_OBS_CONTROL, 32'h0);
     model.hist_shift = 0;
     clear_tally();
