@@ -146,7 +146,8 @@ The top's own cells fill the areas round the stack:
    * - West column
      - 10 um
      - Input port registers, the stage-1 copies of each slice, the step
-       counter
+       counter, and the ``rb_`` channel registers beside their partitions'
+       ``rb_`` pins
    * - East column
      - 10 um
      - Output port registers, the result path
@@ -158,14 +159,16 @@ The top's own cells fill the areas round the stack:
      - Scan ports and the chains' last top flops
    * - Channels
      - 10.02 um between slices, 9.97 um above the observer
-     - Pipeline registers of ``rb_``, win_end and ``obs_``, and repeaters
+     - Pipeline registers of win_end and ``obs_``, and the ``obs_``
+       repeaters
 
 The two SRAMs of each partition stand in a column 2 um inside its east edge,
 with their pins facing the logic. The column blocks M1 to M4 over 84 um of
 that edge, which is why lanes leave the slices on M6.
 
 Signals are routed on M2 to M6 in the partitions and on M2 to M7 in the top,
-where ``obs_`` crosses the partitions on M7 lanes of its own. M8 and M9 carry
+where ``obs_`` crosses the partitions on M7 lanes of its own and ``rb_`` runs
+in the west column, beside its partition pins. M8 and M9 carry
 only power. The top's abstract obstructs every layer that the block uses, M1
 to M9, over the whole outline, so chip wiring does not cross the block and
 every pin is reached from outside its edge.

@@ -363,8 +363,9 @@ The die is the partition stack plus the top's own areas: a west column
 (port registers, stage-1 replicas and the step counter), an east column of the
 same width (output port registers and the result path), a north strip of
 15 um (register port and clk_reg domain), a south strip of 7 um (scan ports),
-and channels between partitions, which hold the ``rb_``, win_end and ``obs_``
-pipeline registers and repeaters. The first cut took columns of 6 to 8 um and
+and channels between partitions, which hold the win_end and ``obs_``
+pipeline registers and repeaters. The ``rb_`` channel registers stand in the
+west column beside the partitions, next to the partitions' ``rb_`` pins. The first cut took columns of 6 to 8 um and
 came to about 82 x 585 um.
 
 The top's floorplan script derives the die from the partitions' own outlines,
@@ -380,8 +381,15 @@ Routing layers
 
 Partitions route on M1 to M6 and the top on M1 to M7; M8 and M9 carry only
 power. Partition pins are on M4 and M6 on the west and east edges and on M5
-on the north and south edges. The top routes ``obs_`` and ``rb_`` over the partitions
-on M7.
+on the north and south edges. The top routes every ``obs_`` run over the
+partitions on an M7 lane of its own. ``rb_`` runs in the west column instead:
+its partition pins are on the west edges, and its register control and
+channel registers stand in that column, so the column is its direct path and
+no ``rb_`` stretch crosses a partition. ``scripts/route_regions.py`` gives the
+routed wire of both groups by region and layer (``make route-regions``); in
+the routed tops of both revisions of release 1.0 all the top's wire over the
+partitions is on M7, ``obs_`` has none in the west column, and ``rb_`` has
+about 0.2 mm over the partitions against 46 to 49 mm in the west column.
 
 Budgets
 -------

@@ -6,7 +6,7 @@ CHECKS_DIR := $(PROJECT_DIR)/build/checks
 CHECK_LEVELS := fie_slice fie_observer fie_top
 CHECK_THREADS := 4
 
-.PHONY: scan-shift xcheck xcheck-netlist targets top-cells test-scan-shift test-xcheck test-targets clean-checks
+.PHONY: scan-shift xcheck xcheck-netlist targets top-cells route-regions test-scan-shift test-xcheck test-targets clean-checks
 scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
 xcheck: $(addprefix xcheck-rtl-,$(CHECK_LEVELS))
 xcheck-netlist: $(addprefix xcheck-netlist-,$(CHECK_LEVELS))
@@ -156,6 +156,10 @@ targets: $(BENCH_LOG)
 top-cells:
 	$(PYTHON) $(PROJECT_DIR)/scripts/top_cell_kinds.py --def $(call level_def,fie_top) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(CHECK_PARTITION_LEFS)) --detail
+
+# The top's routed wire by net group (obs_, rb_, the rest), region and layer, for the plan
+route-regions:
+	$(PYTHON) $(PROJECT_DIR)/scripts/route_regions.py $(call level_def,fie_top) $(CHECK_PARTITION_LEFS)
 
 # Each case must be reported as a miss: in the base revision a partition
 # over 55%, and in the final netlist's revision one over and one far under
