@@ -98,7 +98,7 @@ fie_top-drop,exceptions,8
 fie_top-drop,hold_slack_ns,0.008941
 fie_top-drop,max_delays_ns,1
 fie_top-drop,period_ns,1
-fie_top-drop,power_mw,102.256
+fie_top-drop,power_mw,102.335
 fie_top-drop,setup_slack_ns,0.04781
 fie_top-drop,synth_cells,11525
 fie_top-drop,timed_endpoints,30582
