@@ -988,10 +988,11 @@ Other limits of what was checked:
   each with free tracks that detailed routing then used. The rule of routing
   in detail only without overflow is not kept at the top
   (``runs/scan-enable-slew.rst``).
-- The testbench's twelve runs are the design's list. The runs ``late``,
-  ``load_select``, ``flip_octet``, ``counters`` and ``statistics`` stand as
-  an extra bench, which counts in the coverage and mutant checks of an
-  ordinary sign-off run but not at a release (``doc/testbench.rst``).
+- The testbench's twelve runs are the design's list, and its ``records``
+  run starts with the counter sequence. The runs ``late``, ``load_select``,
+  ``flip_octet`` and ``statistics`` stand as an extra bench, which counts in
+  the coverage and mutant checks of an ordinary sign-off run but not at a
+  release (``doc/testbench.rst``).
 
 The testbench has these known weaknesses (``doc/testbench.rst``):
 
