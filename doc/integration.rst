@@ -17,9 +17,11 @@ final RTL drop adds burst flips, and is built from ``eco/drop/*.patch`` with
 the same scripts, outline and pins. Sign-off holds the drop's ports, pins, pin
 order and outline equal to those of the base layout, so one chip floorplan
 serves either revision. Every measured figure below comes from the release
-run of commit d4a0b5a (release 1.0): ``make signoff SIGNOFF_FLAGS=--release``
+run of commit c1835e6 (release 1.1): ``make signoff SIGNOFF_FLAGS=--release``
 from a fresh clone, which builds and signs off both revisions
-(``runs/release-1.0.rst``).
+(``runs/release-1.1.rst``). Release 1.1 has the layouts of release 1.0
+(commit d4a0b5a), and every figure of the two release runs is the same but
+the observer's mutant counts.
 
 Views
 -----

@@ -64,9 +64,8 @@ the design's list from four starting states on two netlists. An extra bench
 counts for the coverage and mutant checks of a sign-off run, but not at a
 release, where the design's list alone is judged.
 
-With the design's list alone, runs of the bench and mutant checks at commit
-20f3537, on copies of the base configurations without their extra bench,
-caught these mutants:
+With the design's list alone, the release run of commit c1835e6
+(``runs/release-1.1.rst``) caught these mutants:
 
 .. list-table::
    :header-rows: 1
@@ -78,15 +77,26 @@ caught these mutants:
      - 28
      - 18
    * - fie_observer
-     - 29
-     - 14
+     - 30
+     - 16
    * - fie_top
      - 28
      - 19
+   * - fie_slice, drop
+     - 28
+     - 19
+   * - fie_observer, drop
+     - 30
+     - 15
+   * - fie_top, drop
+     - 28
+     - 19
 
-The observer's control figure sits exactly on the bar. Five of its six
-survivors are counter mutants that ``counters`` and ``statistics`` catch,
-and the sixth is the upper-bit mutant described below.
+Three of the observer's four survivors in the base revision change a
+counter's upper half only after 65,536 records of one bin, which only the
+extra bench reaches, and the fourth is the upper-bit mutant described below.
+The drop adds a fifth, bit 15 of the lower half of BURST_COUNT 3, which needs
+32,768 records of one width and which the drop's ``statistics`` run catches.
 
 Slice and top
 -------------

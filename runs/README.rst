@@ -144,3 +144,12 @@ Each run has a short record beside this file.
      - 0 / 0 / 8 edges; drop 0 / 0 / 30, all with free tracks
      - 0 router; no judged deck marker
      - 18,420 / 17,734 / 25,535; drop 19,398 / 18,020 / 25,940
+   * - `release-1.1 <release-1.1.rst>`_
+     - c1835e6
+     - every level of both revisions
+     - ``make signoff`` from a clean clone, release bars
+     - +222 / +317 / +118 ps; drop +256 / +312 / +48 ps
+     - +8.8 / +9.7 / +8.7 ps; drop +9.9 / +7.7 / +8.9 ps (fast)
+     - 0 / 0 / 8 edges; drop 0 / 0 / 30, all with free tracks
+     - 0 router; no judged deck marker
+     - 18,420 / 17,734 / 25,535; drop 19,398 / 18,020 / 25,940
