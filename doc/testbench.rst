@@ -54,15 +54,20 @@ Runs beyond the twelve
        their counters and of CLASS_COUNT 1 take carries, then CLEAR (196,800
        records). In the final RTL drop every slice runs with BURST 3, so
        BURST_COUNT 3 counts every record as well.
+   * - ``carry``
+     - CLASS_COUNT 1 past 65,536 and 131,072 records and HISTOGRAM 0 and 1
+       past 65,536, with reads of the counter in the cycles around each
+       carry into its upper half (see `Weaknesses`_), then CLEAR (131,592
+       records).
 
 The runs ``late``, ``load_select``, ``flip_octet`` and ``counters`` take well
 under three seconds each in the base revision (the counter sequence adds
 about 42,000 cycles and 1.6 s to the ``records`` run); the drop's ``flip_octet``
 repeats its rounds four times. ``statistics`` runs for about 350,000 clk_emu
-cycles (about 19 s), which is too long for the gate-level check that repeats
-the design's list from four starting states on two netlists. An extra bench
-counts for the coverage and mutant checks of a sign-off run, but not at a
-release, where the design's list alone is judged.
+cycles (about 19 s) and ``carry`` for about 260,000, which is too long for the
+gate-level check that repeats the design's list from four starting states on
+two netlists. An extra bench counts for the coverage and mutant checks of a
+sign-off run, but not at a release, where the design's list alone is judged.
 
 With the design's list alone, the release run of commit c1835e6
 (``runs/release-1.1.rst``) caught these mutants:
@@ -200,5 +205,21 @@ cycle, so a fault whose slots are loaded later is not flagged late. Such a
 segment breaks the minimum gap, and the specification does not say whether it
 belongs to the window that has just closed. No run checks that case.
 
-No run reads a counter in the one cycle in which a carry into its upper half
-is still pending, so the read's coherence at that moment is not checked.
+The ``carry`` run reads counters in the cycles around a carry into the upper
+half. Before each carry come six windows whose 16 records all count in the one
+counter, in 16 consecutive cycles, so the value read shows in which cycle the
+read sampled it. One read is launched from a clk_reg edge in each window, and
+each moves the next window against its read until the read lands after 8 of
+the window's records. The last window's read then lands one record before the
+carry of HISTOGRAM 0, one after the second carry of CLASS_COUNT 1, and at the
+first carry of CLASS_COUNT 1 and the carry of HISTOGRAM 1. Every value read must lie between the counts before and after
+its window and must not fall below the previous read. A read that leaves out
+the pending carry is 65,536 short and fails the run, as it did on a copy of
+the RTL whose read data drops that carry. In the clean pass of the observer's
+mutant check (``--only`` sign-off run of the base configuration) the run
+simulated 258,883 cycles in 6.8 s.
+
+The reads land where they are aimed only while clk_reg runs at exactly five
+clk_emu cycles, as in sign-off. At another ratio the clocks drift, a read
+lands a record away, and the run fails with a bench error rather than pass
+without the cycles it must cover.

@@ -87,6 +87,7 @@ says = "FAILED tests/model/test_fields.py::test_record_field_position[burst]"
 
 # The long counter run (about 350,000 cycles) is kept out of the design's run list, which holds
 # twelve already; the short counter sequence runs at the end of the records run of that list.
+# The carry run (about 260,000 cycles) reads counters around the carries into their upper halves.
 [[extra_bench]]
 top = "fie_tb"
 files = [
@@ -112,4 +113,4 @@ files = [
 ]
 inc = []
 timescale = "1ns/1ps"
-plusargs = ["+test=statistics +seed=12 +watchdog_us=1000"]
+plusargs = ["+test=statistics +seed=12 +watchdog_us=1000", "+test=carry +seed=13 +watchdog_us=800"]

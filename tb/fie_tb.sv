@@ -99,6 +99,7 @@ module fie_tb;
   `include "tb/fie_tb_replay.svh"
   `include "tb/fie_tb_review.svh"
   `include "tb/fie_tb_statistics.svh"
+  `include "tb/fie_tb_carry.svh"
   `include "tb/fie_tb_queue.svh"
   `include "tb/fie_tb_faults.svh"
   `include "tb/fie_tb_overrides.svh"
@@ -165,6 +166,7 @@ module fie_tb;
       "reset_crossing": run_reset_crossing();
       "counters":       run_counters();
       "statistics":     run_statistics();
+      "carry":          run_carry();
       "load_select":    run_load_select();
       "flip_octet":     run_flip_octet();
       "late":           run_late();
