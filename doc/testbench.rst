@@ -58,7 +58,8 @@ Runs beyond the twelve
      - CLASS_COUNT 1 past 65,536 and 131,072 records and HISTOGRAM 0 and 1
        past 65,536, with reads of the counter in the cycles around each
        carry into its upper half (see `Weaknesses`_), then CLEAR (131,592
-       records).
+       records). In the final RTL drop every slice runs with BURST 3, and
+       BURST_COUNT 3 takes a carry first.
 
 The runs ``late``, ``load_select``, ``flip_octet`` and ``counters`` take well
 under three seconds each in the base revision (the counter sequence adds
@@ -212,7 +213,8 @@ read sampled it. One read is launched from a clk_reg edge in each window, and
 each moves the next window against its read until the read lands after 8 of
 the window's records. The last window's read then lands one record before the
 carry of HISTOGRAM 0, one after the second carry of CLASS_COUNT 1, and at the
-first carry of CLASS_COUNT 1 and the carry of HISTOGRAM 1. Every value read must lie between the counts before and after
+first carry of CLASS_COUNT 1, of HISTOGRAM 1 and, in the final RTL drop, of
+BURST_COUNT 3. Every value read must lie between the counts before and after
 its window and must not fall below the previous read. A read that leaves out
 the pending carry is 65,536 short and fails the run, as it did on a copy of
 the RTL whose read data drops that carry. In the clean pass of the observer's
