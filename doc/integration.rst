@@ -994,14 +994,14 @@ Other limits of what was checked:
   run starts with the counter sequence. The runs ``late``, ``load_select``,
   ``flip_octet`` and ``statistics`` stand as an extra bench, which counts in
   the coverage and mutant checks of an ordinary sign-off run but not at a
-  release (``doc/testbench.rst``).
+  release (``doc/testbench.rst``). After release 1.1, the ``carry`` run
+  joined the extra bench (commit 0f3724d). It reads counters in the cycles
+  around a carry into their upper halves and found every read coherent.
 
 The testbench has these known weaknesses (``doc/testbench.rst``):
 
 - A segment sent in the first cycle after strobe_sig is not counted toward
   the late flag, and no run checks that case.
-- No run reads a counter in the cycle in which a carry into its upper half is
-  pending.
 - The upper bits of the 32-bit counters are out of any run's reach, so
   mutants there survive.
 

@@ -86,7 +86,7 @@ command = "python3 -m pytest -q tests/model/test_fields.py"
 says = "FAILED tests/model/test_fields.py::test_record_field_position[burst]"
 
 # The long counter run (about 350,000 cycles) is kept out of the design's run list, which holds
-# twelve already; the short counter sequence runs at the end of the records run of that list.
+# twelve already; the short counter sequence starts the records run of that list.
 # The carry run (about 260,000 cycles) reads counters around the carries into their upper halves.
 [[extra_bench]]
 top = "fie_tb"

@@ -73,7 +73,7 @@ names = ["rb_wdata"]
 reason = "OBS_CONTROL is the only writable register, and it reads write data bit 1 (CLEAR) and bits 11:8 (HIST_SHIFT); bit 0 (FLUSH) is accepted without effect and the other bits are reserved"
 
 # The long counter run (about 350,000 cycles) is kept out of the design's run list, which holds
-# twelve already; the short counter sequence runs at the end of the records run of that list.
+# twelve already; the short counter sequence starts the records run of that list.
 # The carry run (about 260,000 cycles) reads counters around the carries into their upper halves.
 [[extra_bench]]
 top = "fie_tb"
