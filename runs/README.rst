@@ -153,3 +153,12 @@ Each run has a short record beside this file.
      - 0 / 0 / 8 edges; drop 0 / 0 / 30, all with free tracks
      - 0 router; no judged deck marker
      - 18,420 / 17,734 / 25,535; drop 19,398 / 18,020 / 25,940
+   * - `carry <carry.rst>`_
+     - 19e5ea3
+     - every level of both revisions
+     - ``make signoff`` from a clean clone, with the ``carry`` run
+     - as release-1.1
+     - as release-1.1
+     - as release-1.1
+     - 0 router; no judged deck marker
+     - as release-1.1
