@@ -30,7 +30,11 @@ proc repair_slew {} {
 
 global_route -start_incremental
 repair_slew
-repair_timing_helper -max_buffer_percent 50
+# Hold is repaired only at ends that miss the margin. The tree step's repair has already met it on the
+# placement's estimates. A repair that also keeps slack in hand at the ends that meet it put 4,624 delay
+# cells into the columns, most behind the partitions' outputs, where 221 cure the ends that miss.
+source $::env(FIE_TOP_REPAIR_SETTINGS)
+repair_timing_helper -max_buffer_percent 50 {*}$::fie_top_route_hold_options
 
 # Hold repair puts delay cells of weak drive at the start of long wires (rb_rdata from the partitions to
 # the north strip), whose slew then broke the 320 ps limit at 66 pins. Slew is repaired once more behind
@@ -50,7 +54,7 @@ proc worst_hold {} {
 set worst [worst_hold]
 puts [format "worst hold slack behind the slew repair: %.1f ps" $worst]
 if {$worst < $::env(HOLD_SLACK_MARGIN)} {
-  repair_timing_helper -hold -max_buffer_percent 50
+  repair_timing_helper -hold -max_buffer_percent 50 {*}$::fie_top_route_hold_options
 }
 detailed_placement
 check_placement -verbose
