@@ -102,8 +102,6 @@ export FASTROUTE_TCL = $(FIE_TOP_FLOW)/fastroute.tcl
 export FIE_TOP_ROUTE_SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FIE_TOP_FLOW)/global_route_post.tcl
-# Options of that repair that are the router's own
-export FIE_TOP_REPAIR_SETTINGS = $(PROJECT_DIR)/tools/fie_top_repair_settings.tcl
 
 # Final layout: the partitions' own GDS goes into the top's
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fie_slice/final/fie_slice.gds $(PROJECT_DIR)/build/fie_observer/final/fie_observer.gds

@@ -30,11 +30,7 @@ proc repair_slew {} {
 
 global_route -start_incremental
 repair_slew
-# Hold is repaired only at ends that miss the margin. The tree step's repair has already met it on the
-# placement's estimates. A repair that also keeps slack in hand at the ends that meet it put 4,624 delay
-# cells into the columns, most behind the partitions' outputs, where 221 cure the ends that miss.
-source $::env(FIE_TOP_REPAIR_SETTINGS)
-repair_timing_helper -max_buffer_percent 50 {*}$::fie_top_route_hold_options
+repair_timing_helper -max_buffer_percent 50
 
 # Hold repair puts delay cells of weak drive at the start of long wires (rb_rdata from the partitions to
 # the north strip), whose slew then broke the 320 ps limit at 66 pins. Slew is repaired once more behind
@@ -54,7 +50,7 @@ proc worst_hold {} {
 set worst [worst_hold]
 puts [format "worst hold slack behind the slew repair: %.1f ps" $worst]
 if {$worst < $::env(HOLD_SLACK_MARGIN)} {
-  repair_timing_helper -hold -max_buffer_percent 50 {*}$::fie_top_route_hold_options
+  repair_timing_helper -hold -max_buffer_percent 50
 }
 detailed_placement
 check_placement -verbose

@@ -79,9 +79,9 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_BUILD)/stamps/sdc
 TOP_PLACED := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_STAGE_FLOW = $(TOP_FLOW) -o $(TOP_RESULTS)/3_place.odb
 TOP_CTS_HOOKS := $(PROJECT_DIR)/flow/fie_top/clock_tree_post.tcl $(PROJECT_DIR)/flow/fie_top/scan_restitch.tcl \
-  $(PROJECT_DIR)/flow/fie_top/global_route_post.tcl $(PROJECT_DIR)/tools/fie_top_repair_settings.tcl
+  $(PROJECT_DIR)/flow/fie_top/global_route_post.tcl
 TOP_PLACE_SETTINGS := $(filter-out $(TOP_CTS_HOOKS) %/flat_timing.tcl %/power_sources.toml %/eco_slew.tcl, \
-  $(wildcard $(PROJECT_DIR)/flow/fie_top/*)) $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(filter-out $(TOP_CTS_HOOKS),$(wildcard $(PROJECT_DIR)/tools/fie_top_*.tcl)) \
+  $(wildcard $(PROJECT_DIR)/flow/fie_top/*)) $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(wildcard $(PROJECT_DIR)/tools/fie_top_*.tcl) \
   $(PROJECT_DIR)/constraints/fie_top.sdc
 
 $(eval $(call content_stamp_rule,$(TOP_BUILD)/stamps/place,$(TOP_PLACE_SETTINGS)))
