@@ -162,3 +162,12 @@ Each run has a short record beside this file.
      - as release-1.1
      - 0 router; no judged deck marker
      - as release-1.1
+   * - `route-hold <route-hold.rst>`_
+     - c0b76c0 (reverted in 98affb8, ce8a471)
+     - fie_top, both revisions
+     - global routing; sign-off of the base top
+     - +94 ps (base top)
+     - -3.7 ps (shift, fast; sign-off failed)
+     - 3 / 31 edges, all with free tracks; floorplan trials 0 to 8
+     - 0 router
+     - 26,016 / 26,414 top cells (trial, not kept)

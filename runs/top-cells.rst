@@ -174,6 +174,11 @@ own tree, while the partition's fast view gives the short clock-to-output of
 its output registers. These are not removable by floorplan or constraints
 either.
 
+``route-hold.rst`` finds that 2,632 of them come in at the repair on the
+global routes, which keeps slack in hand at ends that already meet the hold
+margin. A repair without that slack in hand left 4,400 fewer cells in either
+top, but the base top then failed hold at sign-off, so it was not kept.
+
 Taps
 ----
 
