@@ -1,5 +1,5 @@
 Hold repair on the top's global routes (a trial, not kept)
-=========================================================
+==========================================================
 
 The top's global route ends a few gcell edges over the adjusted capacity (8 in
 the base, 30 in the drop, ``scan-enable-slew.rst``), and ``top-cells.rst``
