@@ -117,7 +117,7 @@ from the global routes' estimates to extraction, and the 10 ps margin does
 not do it alone. The change was reverted (commits 98affb8 and ce8a471), and
 both rebuilt tops' final DEFs have release 1.1's sha1 sums again. The
 rebuilt base top then passed a whole sign-off run of its level (commit
-37867ef, without --record), its figures within ``runs/signoff.csv``::
+6f40929, without --record), its figures within ``runs/signoff.csv``::
 
     SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
