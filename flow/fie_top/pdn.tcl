@@ -51,8 +51,13 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# The default cut arrays of V6, in the stack from the rails, and of V8 break the deck's cut spacing
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# The default cut arrays of V6, in the stack from the rails, and of V8 break the deck's cut spacing.
+# The stack from the rails to the M7 straps is one cut wide. A stack as wide as the strap (7 cuts, 0.5 um)
+# stood at every rail under every strap and so closed some 14 M3 and 10 M5 tracks under each, a quarter
+# of the vertical tracks of the 10 um columns beside the partitions, which carry the top's vertical
+# traffic: the global route ended 8 gcell edges over the adjusted capacity in the base top and 30 in the
+# drop's, most of them beside a strap.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 1
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply pins meet the M7 straps. Default V6 arrays break the deck's cut spacing.
