@@ -54,6 +54,8 @@ if {$worst < $::env(HOLD_SLACK_MARGIN)} {
 }
 detailed_placement
 check_placement -verbose
+# The router writes the report only where an edge is over, so an older one is removed first
+file delete -force $::env(REPORTS_DIR)/congestion_post_repair.rpt
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
