@@ -143,7 +143,8 @@ cts-$(1): place-$(1) $$($(1)_RESULTS)/3_place.odb $(PROJECT_DIR)/build/$(1)/cts_
 route-$(1): cts-$(1)
 	$$($(1)_FLOW) -o $$($(1)_RESULTS)/3_place.odb route
 
-# Final files under stable names, for sign-off and the top
+# Final files under stable names, for sign-off and the top. The flow streams the GDS again at every
+# make, so a GDS whose layout is unchanged is kept (final_gds.py): sign-off runs name the GDS they judged.
 $(1)_FINAL := $(PROJECT_DIR)/build/$(1)/final
 final-$(1): route-$(1)
 	$$($(1)_FLOW) -o $$($(1)_RESULTS)/3_place.odb finish
@@ -153,7 +154,7 @@ final-$(1): route-$(1)
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_FINAL)/$(1).sdc
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_FINAL)/$(1).spef
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	$(PYTHON) $(PROJECT_DIR)/scripts/final_gds.py $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
 	$(MAKE) --no-print-directory check-final-$(1)
 
 # The chains are stitched again after the clock tree, and utilization is a

@@ -30,7 +30,7 @@ check: check-model
 check-model:
 	$(PYTHON) scripts/seeds.py --check > /dev/null
 	$(PYTHON) model/gen_cases.py --check
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/scripts
 
 check-own:
 	$(MAKE) --no-print-directory xcheck test-xcheck test-targets

@@ -122,12 +122,14 @@ cts-fie_top: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/cts_settings.stamp
 route-fie_top: cts-fie_top
 	$(TOP_STAGE_FLOW) route
 
-# Final files under stable names, for sign-off and flat timing. The partitions' GDS is merged in.
+# Final files under stable names, for sign-off and flat timing. The partitions' GDS is merged in. The
+# flow streams the GDS again at every make, so a GDS whose layout is unchanged is kept (final_gds.py).
 TOP_FINAL := $(TOP_BUILD)/final
 final-fie_top: route-fie_top
 	$(TOP_STAGE_FLOW) finish
 	mkdir -p $(TOP_FINAL)
-	for kind in odb def v sdc spef gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
+	for kind in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
+	$(PYTHON) $(PROJECT_DIR)/scripts/final_gds.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/fie_top.gds
 
 # Slew repair by ECO on the routed top, in a flow variant of its own, as the last stage of either
 # revision. Its finished files replace those in build/fie_top/final, and the flow's own stay in
@@ -146,7 +148,8 @@ eco-fie_top: final-fie_top
 	$(TOP_ECO_FLOW) -o $(TOP_ECO_RESULTS)/5_route.odb -o $(TOP_ECO_RESULTS)/5_route.sdc finish
 	rm -rf $(TOP_BUILD)/pre_eco
 	cp -r $(TOP_FINAL) $(TOP_BUILD)/pre_eco
-	for kind in odb def v sdc spef gds; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
+	for kind in odb def v sdc spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_FINAL)/fie_top.$$kind || exit 1; done
+	$(PYTHON) $(PROJECT_DIR)/scripts/final_gds.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL)/fie_top.gds
 
 # Flat timing of the whole hierarchy from the final netlists and parasitics of every level, one session a
 # corner. A session that ends without its closing line counts as failed.
