@@ -14,7 +14,7 @@ Levels
 The estimates are those that the engine was planned with. The measured
 counts are the placed cells of the final layouts, taps included and fill,
 decap and SRAMs left out (run ``outline-55`` in ``runs/``, top at commit
-40ef53d).
+d5c892e).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ decap and SRAMs left out (run ``outline-55`` in ``runs/``, top at commit
    * - fie_top
      - once
      - 10,000 / 10,000 cells
-     - 30,419 / 30,824 cells
+     - 31,257 / 31,267 cells
      - none
    * - fie_slice
      - 4 times
@@ -42,13 +42,13 @@ decap and SRAMs left out (run ``outline-55`` in ``runs/``, top at commit
    * - Engine
      -
      - 108,000 / 116,500 cells
-     - 127,117 / 131,720 cells
+     - 127,955 / 132,163 cells
      - 10 SRAMs
 
 The partitions came out close to their estimates. The top did not, because
 the estimate counted its registers and logic (11,522 cells after synthesis)
-and left out what the layout adds around them. Of the 30,419 cells of the
-base top, 8,377 are hold delay cells, mostly behind the input ports (4,854)
+and left out what the layout adds around them. Of the 31,257 cells of the
+base top, 9,042 are hold delay cells, mostly behind the input ports (4,177)
 and on the partitions' outputs into the top's registers; 4,884 are taps;
 2,814 buffer the ports, and 1,224 repeat the ``obs_`` runs in the channels
 (``runs/top-cells.rst``).

@@ -171,3 +171,12 @@ Each run has a short record beside this file.
      - 3 / 31 edges, all with free tracks; floorplan trials 0 to 8
      - 0 router
      - 26,016 / 26,414 top cells (trial, not kept)
+   * - `top-grid <top-grid.rst>`_
+     - d5c892e
+     - fie_top, both revisions
+     - GDS; whole sign-off of both tops with ``--record``
+     - +115 / +100 ps (base / drop top)
+     - +9.2 / +6.5 ps (fast)
+     - 0 / 1 edges, with free tracks (8 / 30 before)
+     - 0 router; no judged deck marker; slew ECO found nothing
+     - 26,373 / 26,383 top cells

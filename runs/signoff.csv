@@ -72,34 +72,34 @@ fie_top,bench_records_per_cycle,1
 fie_top,bench_refills_per_slice_cycle,1
 fie_top,bench_seg_bits_per_cycle,1024
 fie_top,bench_seg_latency_cycles,7
-fie_top,cell_area_um2,3638.8
+fie_top,cell_area_um2,3711.57
 fie_top,core_area_um2,56096.2
 fie_top,die_area_um2,56864.8
 fie_top,excepted_endpoints,176
 fie_top,exceptions,8
-fie_top,hold_slack_ns,0.008734
+fie_top,hold_slack_ns,0.009241
 fie_top,max_delays_ns,1
 fie_top,period_ns,1
-fie_top,power_mw,101.954
-fie_top,setup_slack_ns,0.117552
+fie_top,power_mw,102.121
+fie_top,setup_slack_ns,0.114895
 fie_top,synth_cells,11520
 fie_top,timed_endpoints,30566
-fie_top,wire_length_um,338711
+fie_top,wire_length_um,337858
 fie_top-drop,bench_cycles,23658
 fie_top-drop,bench_records_per_cycle,1
 fie_top-drop,bench_refills_per_slice_cycle,1
 fie_top-drop,bench_seg_bits_per_cycle,1024
 fie_top-drop,bench_seg_latency_cycles,7
-fie_top-drop,cell_area_um2,3665.85
+fie_top-drop,cell_area_um2,3728.6
 fie_top-drop,core_area_um2,56096.2
 fie_top-drop,die_area_um2,56864.8
 fie_top-drop,excepted_endpoints,176
 fie_top-drop,exceptions,8
-fie_top-drop,hold_slack_ns,0.008941
+fie_top-drop,hold_slack_ns,0.006535
 fie_top-drop,max_delays_ns,1
 fie_top-drop,period_ns,1
-fie_top-drop,power_mw,102.335
-fie_top-drop,setup_slack_ns,0.04781
+fie_top-drop,power_mw,102.539
+fie_top-drop,setup_slack_ns,0.100219
 fie_top-drop,synth_cells,11525
 fie_top-drop,timed_endpoints,30582
-fie_top-drop,wire_length_um,338899
+fie_top-drop,wire_length_um,336552

@@ -8,8 +8,9 @@ do: a hold delay cell is classed by where its chain starts and ends, a
 register by its name, and the rest by master. The counts below are from the
 final layouts of the commits named, built at 8 threads. 104c957 has the
 restitched scan chains and the ``obs_`` lanes, 5292b6e the taps below as well,
-and 40ef53d the sweep of idle buffers and the scan enable's slew repair
-(``scan-enable-slew.rst``).
+40ef53d the sweep of idle buffers and the scan enable's slew repair
+(``scan-enable-slew.rst``), and d5c892e the one-cut stacks of the top's power
+grid (``top-grid.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,11 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 5292b6e, drop
      - 40ef53d, base
      - 40ef53d, drop
+     - d5c892e, base
+     - d5c892e, drop
    * - Registers, port and pipeline
+     - 5,201
+     - 5,201
      - 5,201
      - 5,201
      - 5,201
@@ -35,8 +40,12 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 544
      - 544
      - 544
+     - 544
+     - 544
    * - ``obs_`` repeaters
      - 816
+     - 1,224
+     - 1,224
      - 1,224
      - 1,224
      - 1,224
@@ -49,6 +58,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 4,363
      - 4,854
      - 4,641
+     - 4,177
+     - 4,436
    * - Hold cells on scan links
      - about 3,200
      - 225
@@ -56,6 +67,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 271
      - 203
      - 254
+     - 267
+     - 247
    * - Hold cells ahead of ``obs_`` channel registers
      - about 1,400
      - 1,173
@@ -63,6 +76,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 1,499
      - 1,340
      - 977
+     - 1,169
+     - 1,247
    * - Other hold cells
      - about 4,300
      - 2,831
@@ -70,6 +85,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 3,463
      - 1,980
      - 2,853
+     - 3,429
+     - 3,241
    * - Port buffers
      - about 2,200
      - 2,813
@@ -77,9 +94,13 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 2,813
      - 2,814
      - 2,812
+     - 2,814
+     - 2,813
    * - Taps and row ends
      - 9,240
      - 9,114
+     - 4,884
+     - 4,884
      - 4,884
      - 4,884
      - 4,884
@@ -91,6 +112,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 528
      - 468
      - 547
+     - 538
+     - 568
    * - Repair buffers
      - 1,143
      - 1,165
@@ -98,6 +121,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 1,249
      - 1,215
      - 1,191
+     - 1,325
+     - 1,169
    * - Logic gates
      - about 5,000
      - 5,684
@@ -105,6 +130,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 5,693
      - 5,692
      - 5,696
+     - 5,685
+     - 5,693
    * - Placed cells
      - 31,706
      - 34,913
@@ -112,6 +139,8 @@ and 40ef53d the sweep of idle buffers and the scan enable's slew repair
      - 31,732
      - 30,419
      - 30,824
+     - 31,257
+     - 31,267
 
 The first column was counted by hand from the 99ba79d layout, before the
 script sorted hold chains, so its hold and buffer rows are approximate.

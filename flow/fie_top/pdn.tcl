@@ -53,7 +53,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 
 # The default cut arrays of V6, in the stack from the rails, and of V8 break the deck's cut spacing.
 # The stack from the rails to the M7 straps is one cut wide. A stack as wide as the strap (7 cuts, 0.5 um)
-# stood at every rail under every strap and so closed some 14 M3 and 10 M5 tracks under each, a quarter
+# stood at every rail under every strap and so closed some 14 M3 and 10 M5 tracks under each, a fifth
 # of the vertical tracks of the 10 um columns beside the partitions, which carry the top's vertical
 # traffic: the global route ended 8 gcell edges over the adjusted capacity in the base top and 30 in the
 # drop's, most of them beside a strap.
