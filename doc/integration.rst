@@ -17,11 +17,12 @@ final RTL drop adds burst flips, and is built from ``eco/drop/*.patch`` with
 the same scripts, outline and pins. Sign-off holds the drop's ports, pins, pin
 order and outline equal to those of the base layout, so one chip floorplan
 serves either revision. Every measured figure below comes from the release
-run of commit c1835e6 (release 1.1): ``make signoff SIGNOFF_FLAGS=--release``
+run of commit 20ebdf5 (release 1.2): ``make signoff SIGNOFF_FLAGS=--release``
 from a fresh clone, which builds and signs off both revisions
-(``runs/release-1.1.rst``). Release 1.1 has the layouts of release 1.0
-(commit d4a0b5a), and every figure of the two release runs is the same but
-the observer's mutant counts.
+(``runs/release-1.2.rst``). Release 1.2 has the partitions' layouts, the
+outline and the pins of releases 1.0 and 1.1; its tops are laid out again
+with a power grid whose via stacks from the rails to the M7 straps are one
+cut wide (``runs/top-grid.rst``).
 
 Views
 -----
@@ -486,23 +487,23 @@ slack in the table below.
      - Base
      - Drop
    * - clk_emu insertion delay, pin to mean register arrival, func, slow
-     - 0.349
-     - 0.351
+     - 0.343
+     - 0.389
    * - clk_emu insertion delay, func, fast
-     - 0.215
-     - 0.217
+     - 0.216
+     - 0.240
    * - clk_reg insertion delay, func, slow
-     - 0.353
-     - 0.336
+     - 0.357
+     - 0.397
    * - clk_emu mean arrival, shift, fast
-     - 0.215
-     - 0.217
+     - 0.216
+     - 0.240
    * - clk_reg mean arrival, shift, fast
-     - 0.207
-     - 0.197
+     - 0.209
+     - 0.233
    * - Hold slack, shift, fast
-     - +0.0087
-     - +0.0089
+     - +0.0092
+     - +0.0065
    * - fie_slice's own insertion delay, func, slow
      - 0.202
      - 0.184
@@ -582,7 +583,9 @@ Power
 
 The top's grid has M1 and M2 rails in its own rows, M7 straps over the whole
 die (0.544 um wide, a pair every 5.4 um, so that every column and channel row
-meets both nets), and an M8 and M9 mesh under the bumps. The mesh straps are
+meets both nets), and an M8 and M9 mesh under the bumps. The rails join the
+straps by via stacks one cut wide, which leave the M3 and M5 tracks under a
+strap free for signals. The mesh straps are
 1.6 um wide with each net every 8 um and the two nets 4 um apart, on M8 east
 to west and on M9 north to south. The block's supply pins are its M9 straps.
 Each partition's grid ends in M6 supply pins, which meet the top's M7 straps.
@@ -617,8 +620,8 @@ SRAM at 3 mW. Every drop and power figure is therefore an estimate.
      - 2
      - 1.18
      - 1.18
-     - 102.0
-     - 102.3
+     - 102.1
+     - 102.5
    * - fie_slice
      - 1
      - 0.55
@@ -834,36 +837,36 @@ core less the SRAMs, which the final netlist of each partition must bring to
      - +0.2560
      - +0.3166
      - +0.3124
-     - +0.1176
-     - +0.0478
+     - +0.1149
+     - +0.1002
    * - Hold slack (ns)
      - +0.0088
      - +0.0099
      - +0.0097
      - +0.0077
-     - +0.0087
-     - +0.0089
+     - +0.0092
+     - +0.0065
    * - Port registers, farthest from the mean arrival (ns)
      - 0.0076
      - 0.0056
      - 0.0085
      - 0.0053
-     - 0.0166
-     - 0.0217
+     - 0.0234
+     - 0.0153
    * - Clock slew at registers, typical (ps, at most 60)
      - 27.4
      - 23.5
      - 26.7
      - 26.9
-     - 31.1
-     - 24.0
+     - 25.6
+     - 22.4
    * - Placed cells, taps left out
      - 18,420
      - 19,398
      - 17,734
      - 18,020
-     - 25,535
-     - 25,940
+     - 26,373
+     - 26,383
    * - Utilization (%)
      - 52.1
      - 55.2
@@ -907,11 +910,11 @@ at their typical view, so it is an estimate.
      - Base
      - Drop
    * - Flat timing, slow corner, setup / hold (ps)
-     - +116.5 / +23.3
-     - +45.1 / +19.4
+     - +116.2 / +23.3
+     - +101.8 / +19.4
    * - Flat timing, fast corner, setup / hold (ps)
-     - +248.4 / +9.1
-     - +216.8 / +7.5
+     - +253.5 / +9.1
+     - +244.7 / +7.5
    * - Scan shift, all chains of all levels
      - passed, 8 chains at every level
      - passed, 8 chains at every level
@@ -959,11 +962,11 @@ supply grids.
      - 0
    * - fie_top, base
      - 126 of 630
-     - 234,442
+     - 130,083
      - 0
    * - fie_top, drop
      - 126 of 630
-     - 235,231
+     - 131,335
      - 0
 
 ASAP7 has no LVS deck either. Sign-off's lvs holds each cell's layout to its
@@ -986,17 +989,18 @@ Other limits of what was checked:
 - In equivalence checking, scan_en and the partitions' scan inputs are held
   at 0 (``[[inserted]]`` in ``signoff/fie_top.toml``), so only func mode is
   proved equal to the RTL.
-- The top's global route ended with a few edges over the adjusted capacity,
-  each with free tracks that detailed routing then used. The rule of routing
-  in detail only without overflow is not kept at the top
-  (``runs/scan-enable-slew.rst``).
+- The drop's top ends its global route one gcell edge over the adjusted
+  capacity, by one track and with free tracks that detailed routing then
+  used, in the channel above the observer where the ``obs_`` runs turn to
+  the observer's pins. The rule of routing in detail only without overflow
+  is kept in the base top and not in the drop's (``runs/top-grid.rst``).
 - The testbench's twelve runs are the design's list, and its ``records``
   run starts with the counter sequence. The runs ``late``, ``load_select``,
   ``flip_octet`` and ``statistics`` stand as an extra bench, which counts in
   the coverage and mutant checks of an ordinary sign-off run but not at a
-  release (``doc/testbench.rst``). After release 1.1, the ``carry`` run
-  joined the extra bench (commit 0f3724d). It reads counters in the cycles
-  around a carry into their upper halves and found every read coherent.
+  release (``doc/testbench.rst``). The ``carry`` run, in the observer's
+  extra bench since commit 0f3724d, reads counters in the cycles around a
+  carry into their upper halves and found every read coherent.
 
 The testbench has these known weaknesses (``doc/testbench.rst``):
 

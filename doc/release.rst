@@ -1,7 +1,7 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of Rorqual-FIE is commit c1835e6. It holds both revisions of the
+Release 1.2 of Rorqual-FIE is commit 20ebdf5. It holds both revisions of the
 block, each built by ``make signoff`` from that commit alone:
 
 - the base revision, the frozen RTL of commit 7ec1c12;
@@ -15,27 +15,29 @@ LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC for
 ``fie_top`` and both partitions. ``doc/integration.rst`` says how to place
 the block.
 
-Release 1.1 has the layouts of release 1.0 (commit d4a0b5a): the final DEF of
-every level of both revisions is the same. It differs from release 1.0 in
-these points:
+Release 1.2 has the partitions' layouts of releases 1.0 and 1.1, the same
+outline and the same pins. It differs from release 1.1 in these points:
 
-- The bench's ``records`` run starts with the counter sequence, so that a
-  release counts it: with the design's twelve runs alone, the observer's
-  mutants rose from 29 of 30 and 14 of 20 in control logic to 30 and 16 in
-  the base revision, and from 29 and 15 to 30 and 15 in the drop.
-- ``runs/signoff.csv`` comes from one whole run of every level with
-  ``--record``.
-- ``make route-regions`` measures the top's routed wire by net group and
-  region, and the plan and integration notes say where ``rb_`` runs.
+- The top's power grid joins its rails to the M7 straps by via stacks one
+  cut wide instead of seven, which frees the M3 and M5 tracks under the
+  straps. Both tops are laid out again: the base top's global route now ends
+  with no edge over the adjusted capacity (8 before) and the drop's with one
+  (30 before), and the top's static drop is unchanged at 1.18%
+  (``runs/top-grid.rst``).
+- A level's final GDS is kept when the flow streams it again with only new
+  time stamps, so a partition's GDS stays the one that its sign-off run
+  judged (``scripts/final_gds.py``).
+- The observer's extra bench has the ``carry`` run, which reads counters in
+  the cycles around a carry into their upper halves (``runs/carry.rst``).
 
 Sign-off
 --------
 
-From a fresh clone of c1835e6 with an empty build folder, every level of both
+From a fresh clone of 20ebdf5 with an empty build folder, every level of both
 revisions gave SIGNOFF PASS with the release bars, and the project's own
 checks (flat timing at the slow and fast corners, scan shift through every
 chain, the four-state reset check and the targets) passed in both revisions
-(``runs/release-1.1.rst``).
+(``runs/release-1.2.rst``).
 
 Estimates
 ---------
@@ -49,11 +51,12 @@ estimates. The IR-drop figures also assume the bump grid of
 Open
 ----
 
-- The top's global route ends a few gcell edges over the adjusted capacity
-  (8 in the base, 30 in the drop), each by one track and each with free
-  tracks. Detailed routing then ends with no violation, but the rule of
-  routing in detail only without overflow is not kept at the top
-  (``runs/scan-enable-slew.rst``).
+- The drop's top ends its global route one gcell edge over the adjusted
+  capacity, by one track and with free tracks, in the channel above the
+  observer where the ``obs_`` runs turn to the observer's pins. Detailed
+  routing then ends with no violation, but the rule of routing in detail
+  only without overflow is not kept in the drop's top
+  (``runs/top-grid.rst``).
 - The partitions' layout flows repair slew with scan_en held by case
   analysis, so the scan enable's nets inside a partition are checked only by
   sign-off (worst about 200 ps in the slice, against 320 ps).
@@ -63,4 +66,4 @@ Open
   and made no antenna check.
 - The bench's known weaknesses and the mutants that no run can reach are in
   ``doc/testbench.rst``. The extra bench (``late``, ``load_select``,
-  ``flip_octet``, ``statistics``) does not count at a release.
+  ``flip_octet``, ``statistics``, ``carry``) does not count at a release.

@@ -70,8 +70,8 @@ gate-level check that repeats the design's list from four starting states on
 two netlists. An extra bench counts for the coverage and mutant checks of a
 sign-off run, but not at a release, where the design's list alone is judged.
 
-With the design's list alone, the release run of commit c1835e6
-(``runs/release-1.1.rst``) caught these mutants:
+With the design's list alone, the release run of commit 20ebdf5
+(``runs/release-1.2.rst``) caught these mutants:
 
 .. list-table::
    :header-rows: 1
