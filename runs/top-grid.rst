@@ -127,6 +127,19 @@ full there over its whole height. The crossing is set by the partitions' pin
 plans and by the M7 tracks that the lanes can take over the slices; the base
 top ends with no edge over.
 
+The last route of the repair hook is incremental: it moves the changed nets
+and those beside an edge over, in three passes. A whole route of every net
+in its place, with the first route's iterations, was tried on both tops of
+commit 7fb68e1 at the flow's 8 threads (the hook's ``global_route
+-end_incremental`` followed by ``global_route`` with the flow's arguments).
+The base top ended with no edge over, and the drop's with one, on M6 at the
+same line (x 59.85 to 60.42 um, y 119.13 um, capacity 15, usage 16), after
+the router had stalled at one edge for four iterations. The whole route gave
+383,676 um of wire in the drop's top against 376,718 um for the first route
+before the repair. The same whole route from the saved database at 4 threads
+had ended with none, so it only moves the edge about within the full
+channel, and it was not kept.
+
 Sign-off
 --------
 
