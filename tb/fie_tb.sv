@@ -85,9 +85,14 @@ module fie_tb;
 
   string test_name;
   int    seed;
+  string then_name;
+  int    then_seed;
+  bit    then_go = 1'b0;
+  bit    then_done = 1'b0;
   real   emu_period;
   real   reg_offset;
   int    watchdog_us;
+  realtime test_start = 0.0;
   int    slots;
 
   engine_model model;
@@ -125,22 +130,140 @@ module fie_tb;
           clk_reg = ~clk_reg;
         end
       end
+      // the watchdog counts from the start of the test that is running
       begin
-        #(watchdog_us * 1000.0);
+        while ($realtime < test_start + watchdog_us * 1000.0) begin
+          #(test_start + watchdog_us * 1000.0 - $realtime);
+        end
         $error("BENCH FAIL watchdog: test %s did not end within %0d us", test_name, watchdog_us);
         $finish;
       end
     join_none
   endtask
 
+  // A second test of the run (+then=) starts as the first did at time 0. Both resets fall at a
+  // falling clk_emu edge that is also a whole number of clk_reg periods, where the clocks stand
+  // as they did at time 0, and every variable of the bench takes its declared value again. With
+  // its own seed (+then_seed=) the test then runs as it would alone. Variables declared without
+  // a value are written by every test before it reads them, and error_count carries on.
+  task automatic fresh_start(int new_seed);
+    longint aligned;
+    repeat (4) @(posedge clk_emu);
+    $display("fie_tb: test %s, %0d segments and %0d records checked in %0d cycles", test_name, segments_checked,
+             records_received, emu_cycle);
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge clk_emu);
+      aligned = longint'($realtime * 1000.0) % longint'(REG_PERIOD * 1000.0);
+      if (aligned == 0) begin
+        break;
+      end
+    end
+
+    // checks and scoreboards
+    cycles_before += emu_cycle;
+    emu_cycle = 0;
+    emu_low_edges = 0;
+    emu_high_edges = 0;
+    emu_ready = 1'b0;
+    emu_reset_acted = 1'b0;
+    check_mode = CHECK_MODEL;
+    vector_segments.delete();
+    pending.delete();
+    out_defined = 1'b0;
+    latency_min = 1000;
+    latency_max = -1;
+    segments_checked = 0;
+    probe_arm = 1'b0;
+    probe_active = 1'b0;
+    probe_segment = 0;
+    probe_seen = 0;
+    probe_limit = 0;
+    probe_bit = '{default: '{default: 0}};
+    probe_first = '{default: '{default: 0}};
+    last_result_valid = 1'b0;
+    last_transfer = 1'b0;
+    records_received = 0;
+    records_discarded = 0;
+    loads_transferred = 0;
+    record_burst_last = -100;
+    record_burst_count = 0;
+    record_burst_held = 1'b1;
+    record_rate_min = 1.0e9;
+    record_bursts = 0;
+    segment_burst_last = -100;
+    segment_burst_count = 0;
+    segment_rate_min = 1.0e9;
+    segment_bursts = 0;
+    firing_watch = 1'b0;
+    fired_count = '{default: 0};
+    fired_together = '{default: '{default: 0}};
+    reg_low_edges = 0;
+    emu_low_reg_edges = 0;
+    reg_checks_on = 1'b0;
+    last_reg_ack = 1'b0;
+    rdata_hold = '0;
+
+    // host and fabric
+    reg_busy = 1'b0;
+    load_queue.delete();
+    load_gap_percent = 0;
+    load_abort = 1'b0;
+    ready_mode = READY_HIGH;
+    ready_percent = 70;
+    fabric_stop = 1'b0;
+    last_sig_cycle = 0;
+    lead_count = 0;
+    lead_index = 0;
+    foreach (slice_faults[s]) begin
+      slice_faults[s].delete();
+    end
+    next_fault_id = 1;
+    refill_rate_min = 1.0e9;
+    refill_probes = 0;
+    late_flags_expected = 0;
+
+    // state of single tests
+    count_plan.delete();
+    count_loaded = 0;
+    tally_classes = '{default: 0};
+    tally_bins = '{default: 0};
+    tally_records = 0;
+    carry_shift = 0;
+    carry_last.delete();
+    override_watch = 1'b0;
+    foreach (override_seen[c, k, b, v]) begin
+      override_seen[c][k][b][v] = 1'b0;
+    end
+    octet_flip_watch = 1'b0;
+    foreach (octet_flip_seen[c, k, j]) begin
+      octet_flip_seen[c][k][j] = '0;
+      same_flip_seen[c][k][j] = 1'b0;
+    end
+
+    // the order of time 0: seed, model, then the ports with both resets low
+    test_start = $realtime;
+    void'($urandom(new_seed));
+    model = new(MAX_SLOTS);
+    idle_ports();
+    $display("fie_tb: then test %s seed %0d from a fresh start at %0.3f ns", then_name, new_seed, $realtime);
+    if (aligned != 0) begin
+      $display("fie_tb: no common edge of the clocks found, so they do not stand as at time 0");
+    end
+    test_name = {test_name, " then ", then_name};
+  endtask
+
   initial begin : main
     test_name = "workload";
+    then_name = "";
     seed = 1;
     emu_period = 1.0;
     reg_offset = 1.37;
     watchdog_us = 200;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
+    then_seed = seed;
+    void'($value$plusargs("then_seed=%d", then_seed));
     void'($value$plusargs("period_ns=%f", emu_period));
     void'($value$plusargs("reg_offset_ns=%f", reg_offset));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -173,7 +296,27 @@ module fie_tb;
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (then_name != "") begin
+      fresh_start(then_seed);
+      then_go = 1'b1;
+      wait (then_done);
+    end
+
     finish_bench();
+  end
+
+  // The second test runs in a process of its own, which takes only the short tests. The
+  // simulator inlines every test into the process that calls it, and calling them from a loop in
+  // the main process made that process's code four times slower to compile.
+  initial begin : second_test
+    wait (then_go);
+    case (then_name)
+      "late":        run_late();
+      "load_select": run_load_select();
+      "flip_octet":  run_flip_octet();
+      default:       fail($sformatf("test %s cannot follow another", then_name));
+    endcase
+    then_done = 1'b1;
   end
 
 endmodule

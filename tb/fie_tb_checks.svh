@@ -1,6 +1,7 @@
   // failures and the end of a run
   int error_count = 0;
   longint emu_cycle = 0;
+  longint cycles_before = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -418,7 +419,7 @@
   task automatic finish_bench();
     repeat (4) @(posedge clk_emu);
     $display("fie_tb: %0d segments and %0d records checked", segments_checked, records_received);
-    $display("FIGURE cycles %0d", emu_cycle);
+    $display("FIGURE cycles %0d", cycles_before + emu_cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
