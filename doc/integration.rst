@@ -994,13 +994,15 @@ Other limits of what was checked:
   used, in the channel above the observer where the ``obs_`` runs turn to
   the observer's pins. The rule of routing in detail only without overflow
   is kept in the base top and not in the drop's (``runs/top-grid.rst``).
-- The testbench's twelve runs are the design's list, and its ``records``
-  run starts with the counter sequence. The runs ``late``, ``load_select``,
-  ``flip_octet`` and ``statistics`` stand as an extra bench, which counts in
-  the coverage and mutant checks of an ordinary sign-off run but not at a
-  release (``doc/testbench.rst``). The ``carry`` run, in the observer's
-  extra bench since commit 0f3724d, reads counters in the cycles around a
-  carry into their upper halves and found every read coherent.
+- The testbench's twelve runs are the design's list. Its ``records`` run
+  starts with the counter sequence, and three of its runs go on, after a
+  fresh reset, with the tests ``late``, ``load_select`` and ``flip_octet``,
+  so a release judges all four. The observer's runs ``statistics`` and
+  ``carry`` stand as an extra bench, which counts in the coverage and mutant
+  checks of an ordinary sign-off run but not at a release
+  (``doc/testbench.rst``). The ``carry`` run, in that extra bench since
+  commit 0f3724d, reads counters in the cycles around a carry into their
+  upper halves and found every read coherent.
 
 The testbench has these known weaknesses (``doc/testbench.rst``):
 

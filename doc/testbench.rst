@@ -6,27 +6,50 @@ plays the fabric, the load path and the host, and checks every valid segment,
 every record and every register it reads against a model of the interface
 specification (``tb/fie_tb_model_pkg.sv``). A run is chosen with ``+test=``
 and ``+seed=``. The design's bench lists twelve runs, which is as many as
-sign-off takes there, so further runs are listed as an extra bench in the
-sign-off configurations. The ``records`` run of the design's list starts with
-the counter sequence of the ``counters`` run below, from the reset state that
-the sequence needs, and then runs its own checks, so that a release, which
-judges the design's list alone, counts the counter sequence too.
+sign-off takes there, and a release judges that list alone.
 
-Runs beyond the twelve
-----------------------
+A run can therefore carry a second test, one of the short tests ``late``,
+``load_select`` and ``flip_octet``, named with ``+then=`` and seeded with
+``+then_seed=``. Once the first test has ended, the bench
+waits for a falling clk_emu edge that is also a whole number of clk_reg
+periods, where both clocks stand as they did at time 0. There it pulls both
+resets low and returns every variable of its own (model, scoreboards, record
+and segment counts, queues, host state, watchdog) to its value at time 0, and
+the second test starts as if the run had just begun. With the same seed it
+runs exactly as it would alone, to the cycle. A failure in either test fails
+the run, and the run's ``FIGURE cycles`` counts both. The first test runs
+first so that its checks, and the random numbers they draw, stay as they were.
+
+The second test runs in a process of its own. The simulator inlines every
+test into the process that calls it, so the main process is one very large
+function. When both tests were called from a loop in that process, the
+compiler took about four times as long over it (638 s against 140 s for
+that file alone), and sign-off's bench check in the base top took 668 s
+instead of 290 s. With a process of its own for the short tests, the file
+compiles as fast as before.
+
+Folded tests
+------------
+
+These tests ran as an extra bench of the slice and top configurations until
+they were folded into runs of the design's list, so a release now judges them
+too:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
+     - Carried by
      - What it checks
    * - ``late``
+     - ``model_campaign``, ``+then_seed=11``
      - A single segment of the next window arrives in the middle of the
        refill that strobe_sig starts, and nothing follows until the refill
        is over. The refill probe shows which slots were loaded in time to
        act on it, and every copy with a slot that missed it must report
        late, although no segment arrived while that slot was loaded.
    * - ``load_select``
+     - ``reset_reg``, ``+then_seed=12``
      - Entries for slice 0, whose fill bank is closed, wait in the load
        buffer while LOAD_SELECT moves to slice 1 and entries for slice 1
        are offered behind them. After START lets slice 0 swap banks, each
@@ -36,6 +59,7 @@ Runs beyond the twelve
        load_ready, slice 3 takes an entry as soon as it is selected, and
        slice 2 stays closed when it is selected again.
    * - ``flip_octet``
+     - ``model_basic``, ``+then_seed=13``
      - Every slot of a fault flips its own bit of one octet, so that over
        64 windows each slot flips every bit while every other slot of the
        copy flips a neighbour in the same cycle. Then each ordered pair of
@@ -43,32 +67,65 @@ Runs beyond the twelve
        final RTL drop the rounds run at every BURST, so that neighbouring
        bursts overlap and run into the next octet.
    * - ``counters``
+     - start of ``records``
      - Six windows with one copy loaded in each of two groups of four,
        copies 0 and 12 first, so that the writer's pick skips whole groups.
        Then every histogram bin and every class past 256 records, CLEAR with
        every counter above 0, and counting again after CLEAR (9,420 records
-       before CLEAR). Not an extra run any more: the ``records`` run of the
-       design's list starts with this sequence.
+       before CLEAR). The ``records`` run starts with this sequence, from
+       the reset state that it needs, and then runs its own checks.
+
+The folded tests went to short runs of the list, the longest of them to the
+shortest run. Each run's cycles, first test and folded test, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base revision
+     - Final RTL drop
+   * - ``model_basic`` then ``flip_octet``
+     - 4,053 + 23,203
+     - 4,343 + 83,808
+   * - ``model_campaign`` then ``late``
+     - 6,888 + 4,743
+     - 7,178 + 4,968
+   * - ``reset_reg`` then ``load_select``
+     - 7,198 + 8,483
+     - 7,643 + 8,708
+
+Each folded test takes the same number of cycles as it did alone, and the
+bench spends a few more between the tests to reach the clocks' phase of time
+0. With the build that sign-off makes, the drop's ``model_basic`` run
+now takes about 2 s, and the twelve runs of a list took about 10 s together
+in the base revision and 12 s in the drop, inside the 40 s that sign-off
+allows.
+
+Extra bench
+-----------
+
+The observer's configurations keep two runs as an extra bench. Each lasts
+hundreds of thousands of cycles, which is too long for the gate-level check,
+since that repeats every run of the design's list from four starting states on
+two netlists. An extra bench counts for the coverage and mutant checks of a
+sign-off run, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
    * - ``statistics``
      - Bins 0, 3 and 5 past 65,536 records each, so that the upper halves of
        their counters and of CLASS_COUNT 1 take carries, then CLEAR (196,800
-       records). In the final RTL drop every slice runs with BURST 3, so
-       BURST_COUNT 3 counts every record as well.
+       records, about 350,000 clk_emu cycles). In the final RTL drop every
+       slice runs with BURST 3, so BURST_COUNT 3 counts every record as well.
    * - ``carry``
      - CLASS_COUNT 1 past 65,536 and 131,072 records and HISTOGRAM 0 and 1
        past 65,536, with reads of the counter in the cycles around each
        carry into its upper half (see `Weaknesses`_), then CLEAR (131,592
-       records). In the final RTL drop every slice runs with BURST 3, and
-       BURST_COUNT 3 takes a carry first.
-
-The runs ``late``, ``load_select``, ``flip_octet`` and ``counters`` take well
-under three seconds each in the base revision (the counter sequence adds
-about 42,000 cycles and 1.6 s to the ``records`` run); the drop's ``flip_octet``
-repeats its rounds four times. ``statistics`` runs for about 350,000 clk_emu
-cycles (about 19 s) and ``carry`` for about 260,000, which is too long for the
-gate-level check that repeats the design's list from four starting states on
-two netlists. An extra bench counts for the coverage and mutant checks of a
-sign-off run, but not at a release, where the design's list alone is judged.
+       records, about 260,000 cycles). In the final RTL drop every slice
+       runs with BURST 3, and BURST_COUNT 3 takes a carry first.
 
 With the design's list alone, the release run of commit 20ebdf5
 (``runs/release-1.2.rst``) caught these mutants:

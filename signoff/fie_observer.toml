@@ -67,7 +67,7 @@ reason = "OBS_CONTROL is the only writable register, and it reads write data bit
 [[fault]]
 name = "r1_live_fault_state"
 patch = "tests/faults/r1_live_fault_state.patch"
-fails = "bench:run/test=model_campaign"
+fails = "bench:run/test=model_campaign,then=late,then_seed=11"
 
 [[fault]]
 name = "r3_drain_only_when_full"

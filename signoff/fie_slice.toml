@@ -112,30 +112,3 @@ patch = "tests/faults/s5_seeds_not_independent.patch"
 build = "python3 scripts/seeds.py"
 command = "python3 -m pytest -q tests/model/test_seeds.py"
 says = "FAILED tests/model/test_seeds.py::test_pairs_independent"
-
-# Runs beyond the twelve of the design's bench, as in signoff/fie_top.toml
-[[extra_bench]]
-top = "fie_tb"
-files = [
-  "rtl/observer/fie_observer.sv",
-  "rtl/observer/fie_observer_buffers.sv",
-  "rtl/observer/fie_observer_counter.sv",
-  "rtl/observer/fie_observer_lane.sv",
-  "rtl/observer/fie_observer_registers.sv",
-  "rtl/observer/fie_observer_statistics.sv",
-  "rtl/observer/fie_observer_writer.sv",
-  "rtl/top/fie_top.sv",
-  "rtl/top/fie_top_fifo.sv",
-  "rtl/top/fie_top_load.sv",
-  "rtl/top/fie_top_register_control.sv",
-  "rtl/top/fie_top_register_port.sv",
-  "rtl/top/fie_top_result.sv",
-  "rtl/top/fie_top_segment_lane.sv",
-  "rtl/top/fie_top_strobe.sv",
-  "tb/fie_tb_pkg.sv",
-  "tb/fie_tb_model_pkg.sv",
-  "tb/fie_tb_plan_pkg.sv",
-  "tb/fie_tb.sv"
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=late +seed=11", "+test=load_select +seed=12", "+test=flip_octet +seed=13"]

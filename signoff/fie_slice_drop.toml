@@ -71,31 +71,3 @@ load_ff = 5.0
 what = "unread_input"
 names = ["rb_wdata"]
 reason = "SLICE_CONFIG has two writable fields in the final RTL drop, INJECT_ENABLE at bit 0 and BURST at bits 5:4, so the other write data bits are not read"
-
-# Runs beyond the twelve of the design's bench, as in signoff/fie_top.toml
-[[extra_bench]]
-top = "fie_tb"
-files = [
-  "build/drop/src/rtl/observer/fie_observer.sv",
-  "build/drop/src/rtl/observer/fie_observer_buffers.sv",
-  "build/drop/src/rtl/observer/fie_observer_counter.sv",
-  "build/drop/src/rtl/observer/fie_observer_lane.sv",
-  "build/drop/src/rtl/observer/fie_observer_registers.sv",
-  "build/drop/src/rtl/observer/fie_observer_statistics.sv",
-  "build/drop/src/rtl/observer/fie_observer_writer.sv",
-  "build/drop/src/rtl/top/fie_top.sv",
-  "build/drop/src/rtl/top/fie_top_fifo.sv",
-  "build/drop/src/rtl/top/fie_top_load.sv",
-  "build/drop/src/rtl/top/fie_top_register_control.sv",
-  "build/drop/src/rtl/top/fie_top_register_port.sv",
-  "build/drop/src/rtl/top/fie_top_result.sv",
-  "build/drop/src/rtl/top/fie_top_segment_lane.sv",
-  "build/drop/src/rtl/top/fie_top_strobe.sv",
-  "build/drop/src/tb/fie_tb_pkg.sv",
-  "build/drop/src/tb/fie_tb_model_pkg.sv",
-  "build/drop/src/tb/fie_tb_plan_pkg.sv",
-  "build/drop/src/tb/fie_tb.sv"
-]
-inc = ["build/drop/src"]
-timescale = "1ns/1ps"
-plusargs = ["+test=late +seed=11", "+test=load_select +seed=12", "+test=flip_octet +seed=13"]

@@ -92,12 +92,3 @@ fails = "bench:run/test=reset_emu,seed=6"
 name = "s4_no_entry_limit"
 patch = "tests/faults/s4_no_entry_limit.patch"
 fails = "bench:run/test=queue,seed=5"
-
-# Runs beyond the twelve of the design's bench: the late flag of a slot
-# loaded after a segment passed, LOAD_SELECT changes with entries in the load
-# buffer, and flip slots sharing an octet of the flip mask
-[[extra_bench]]
-top = "fie_tb"
-files = ["tb/fie_tb_pkg.sv", "tb/fie_tb_model_pkg.sv", "tb/fie_tb_plan_pkg.sv", "tb/fie_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=late +seed=11", "+test=load_select +seed=12", "+test=flip_octet +seed=13"]

@@ -92,16 +92,3 @@ scheme = "qualified"
 from = ["u_register_control.read_data*"]
 to = ["u_register_port.read_fresh*"]
 reason = "read data stays still until the request falls; reg_rdata's fresh copy takes it behind a clock gate enabled by the synchronized acknowledge"
-
-# Runs beyond the twelve of the design's bench, as in signoff/fie_top.toml
-[[extra_bench]]
-top = "fie_tb"
-files = [
-  "build/drop/src/tb/fie_tb_pkg.sv",
-  "build/drop/src/tb/fie_tb_model_pkg.sv",
-  "build/drop/src/tb/fie_tb_plan_pkg.sv",
-  "build/drop/src/tb/fie_tb.sv"
-]
-inc = ["build/drop/src"]
-timescale = "1ns/1ps"
-plusargs = ["+test=late +seed=11", "+test=load_select +seed=12", "+test=flip_octet +seed=13"]
