@@ -17,12 +17,14 @@ final RTL drop adds burst flips, and is built from ``eco/drop/*.patch`` with
 the same scripts, outline and pins. Sign-off holds the drop's ports, pins, pin
 order and outline equal to those of the base layout, so one chip floorplan
 serves either revision. Every measured figure below comes from the release
-run of commit 20ebdf5 (release 1.2): ``make signoff SIGNOFF_FLAGS=--release``
+run of commit d1354d9 (release 1.3): ``make signoff SIGNOFF_FLAGS=--release``
 from a fresh clone, which builds and signs off both revisions
-(``runs/release-1.2.rst``). Release 1.2 has the partitions' layouts, the
-outline and the pins of releases 1.0 and 1.1; its tops are laid out again
-with a power grid whose via stacks from the rails to the M7 straps are one
-cut wide (``runs/top-grid.rst``).
+(``runs/release-1.3.rst``). Release 1.3 has the layouts of every level of
+release 1.2 (commit 20ebdf5), the same outline and the same pins, and
+differs from it in the testbench alone. Release 1.2 has the partitions'
+layouts, the outline and the pins of releases 1.0 and 1.1; its tops are laid
+out again with a power grid whose via stacks from the rails to the M7 straps
+are one cut wide (``runs/top-grid.rst``).
 
 Views
 -----
@@ -997,7 +999,8 @@ Other limits of what was checked:
 - The testbench's twelve runs are the design's list. Its ``records`` run
   starts with the counter sequence, and three of its runs go on, after a
   fresh reset, with the tests ``late``, ``load_select`` and ``flip_octet``,
-  so a release judges all four. The observer's runs ``statistics`` and
+  so a release judges all four (since release 1.3; release 1.2 judged the
+  three tests only in an extra bench). The observer's runs ``statistics`` and
   ``carry`` stand as an extra bench, which counts in the coverage and mutant
   checks of an ordinary sign-off run but not at a release
   (``doc/testbench.rst``). The ``carry`` run, in that extra bench since

@@ -1,7 +1,7 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of Rorqual-FIE is commit 20ebdf5. It holds both revisions of the
+Release 1.3 of Rorqual-FIE is commit d1354d9. It holds both revisions of the
 block, each built by ``make signoff`` from that commit alone:
 
 - the base revision, the frozen RTL of commit 7ec1c12;
@@ -15,29 +15,35 @@ LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC for
 ``fie_top`` and both partitions. ``doc/integration.rst`` says how to place
 the block.
 
-Release 1.2 has the partitions' layouts of releases 1.0 and 1.1, the same
-outline and the same pins. It differs from release 1.1 in these points:
+Release 1.3 has the layouts of every level of release 1.2 (commit 20ebdf5),
+the same outline and the same pins, and the same recorded figures. It differs
+from release 1.2 in the testbench alone:
 
-- The top's power grid joins its rails to the M7 straps by via stacks one
-  cut wide instead of seven, which frees the M3 and M5 tracks under the
-  straps. Both tops are laid out again: the base top's global route now ends
-  with no edge over the adjusted capacity (8 before) and the drop's with one
-  (30 before), and the top's static drop is unchanged at 1.18%
-  (``runs/top-grid.rst``).
-- A level's final GDS is kept when the flow streams it again with only new
-  time stamps, so a partition's GDS stays the one that its sign-off run
-  judged (``scripts/final_gds.py``).
-- The observer's extra bench has the ``carry`` run, which reads counters in
-  the cycles around a carry into their upper halves (``runs/carry.rst``).
+- Three runs of the design's list go on, after a fresh reset, with a second
+  test: ``model_basic`` with ``flip_octet``, ``model_campaign`` with
+  ``late`` and ``reset_reg`` with ``load_select``. A release judges the
+  design's list alone, so these three tests, which stood in the extra bench,
+  now count at a release: in its bench, coverage and mutant checks, and in
+  the gate-level check, which repeats the list on the netlists
+  (``doc/testbench.rst``).
+- The slice and top configurations have no extra bench left. The observer's
+  keeps ``statistics`` and ``carry``, which run for hundreds of thousands of
+  cycles.
+
+Release 1.2 differed from release 1.1 (commit c1835e6) in the top's power
+grid, whose via stacks from the rails to the M7 straps are one cut wide
+(``runs/top-grid.rst``), in the final GDS, which a make keeps when only its
+time stamps change (``scripts/final_gds.py``), and in the observer's
+``carry`` run (``runs/carry.rst``).
 
 Sign-off
 --------
 
-From a fresh clone of 20ebdf5 with an empty build folder, every level of both
+From a fresh clone of d1354d9 with an empty build folder, every level of both
 revisions gave SIGNOFF PASS with the release bars, and the project's own
 checks (flat timing at the slow and fast corners, scan shift through every
 chain, the four-state reset check and the targets) passed in both revisions
-(``runs/release-1.2.rst``).
+(``runs/release-1.3.rst``).
 
 Estimates
 ---------
@@ -65,5 +71,5 @@ Open
   break, traced the layout's metal to every pin without extracting devices,
   and made no antenna check.
 - The bench's known weaknesses and the mutants that no run can reach are in
-  ``doc/testbench.rst``. The extra bench (``late``, ``load_select``,
-  ``flip_octet``, ``statistics``, ``carry``) does not count at a release.
+  ``doc/testbench.rst``. The observer's extra bench (``statistics``,
+  ``carry``) does not count at a release.

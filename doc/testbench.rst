@@ -127,8 +127,8 @@ sign-off run, but not at a release.
        records, about 260,000 cycles). In the final RTL drop every slice
        runs with BURST 3, and BURST_COUNT 3 takes a carry first.
 
-With the design's list alone, the release run of commit 20ebdf5
-(``runs/release-1.2.rst``) caught these mutants:
+With the design's list alone, the release run of commit d1354d9
+(``runs/release-1.3.rst``) caught these mutants:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ With the design's list alone, the release run of commit 20ebdf5
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
    * - fie_slice
-     - 28
+     - 29
      - 18
    * - fie_observer
      - 30
@@ -146,7 +146,7 @@ With the design's list alone, the release run of commit 20ebdf5
      - 28
      - 19
    * - fie_slice, drop
-     - 28
+     - 29
      - 19
    * - fie_observer, drop
      - 30

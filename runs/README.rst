@@ -189,3 +189,12 @@ Each run has a short record beside this file.
      - 0 / 0 / 0 edges; drop 0 / 0 / 1, with free tracks
      - 0 router; no judged deck marker
      - 18,420 / 17,734 / 26,373; drop 19,398 / 18,020 / 26,383
+   * - `release-1.3 <release-1.3.rst>`_
+     - d1354d9
+     - every level of both revisions
+     - ``make signoff`` from a clean clone, release bars; folded bench tests
+     - +222 / +317 / +115 ps; drop +256 / +312 / +100 ps
+     - +8.8 / +9.7 / +9.2 ps; drop +9.9 / +7.7 / +6.5 ps (fast)
+     - 0 / 0 / 0 edges; drop 0 / 0 / 1, with free tracks
+     - 0 router; no judged deck marker
+     - 18,420 / 17,734 / 26,373; drop 19,398 / 18,020 / 26,383
