@@ -181,6 +181,7 @@ module fie_top (
   fie_top_register_port u_register_port (
     .clk_reg      (clk_reg),
     .rst_reg_n    (rst_reg_n),
+    .rst_emu_n    (rst_emu_n),
     .emu_running  (reset_hub_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),

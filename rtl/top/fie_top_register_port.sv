@@ -6,6 +6,7 @@
 module fie_top_register_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        rst_emu_n,
   input  logic        emu_running,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -23,7 +24,13 @@ module fie_top_register_port (
 );
 
   // resets and clk_emu state
+  // rst_emu_n has a synchronizer of its own here, besides the clk_emu domain's reset state. It masks
+  // reg_ack from the second clk_reg edge at which rst_emu_n is low, before the acknowledge of anything
+  // performed after the fall can arrive, and the reset state keeps the mask until the domain is out of
+  // reset.
   logic reset_n;
+  logic emu_reset_sync_n;
+  logic emu_state_sync;
   logic emu_running_sync;
 
   fie_sync u_reset_sync (
@@ -32,11 +39,19 @@ module fie_top_register_port (
     .q   (reset_n)
   );
 
+  fie_sync u_emu_reset_sync (
+    .clk (clk_reg),
+    .d   (rst_emu_n),
+    .q   (emu_reset_sync_n)
+  );
+
   fie_sync u_emu_running_sync (
     .clk (clk_reg),
     .d   (emu_running),
-    .q   (emu_running_sync)
+    .q   (emu_state_sync)
   );
+
+  assign emu_running_sync = emu_reset_sync_n && emu_state_sync;
 
   // port registers
   logic request_port;
@@ -73,12 +88,23 @@ module fie_top_register_port (
   end
 
   // request to clk_emu
-  // A request held while clk_emu is in reset is passed on once it is out, and is then served afresh.
+  // A request held while clk_emu is in reset is passed on once it is out, and is then served afresh,
+  // unless reg_ack has already answered it. Such a request stays down until reg_req falls.
+  logic answered;
+
+  always_ff @(posedge clk_reg) begin
+    if (!reset_n) begin
+      answered <= 1'b0;
+    end else begin
+      answered <= request_port && (answered || reg_ack);
+    end
+  end
+
   always_ff @(posedge clk_reg) begin
     if (!reset_n) begin
       request <= 1'b0;
     end else begin
-      request <= request_port && emu_running_sync;
+      request <= request_port && emu_running_sync && (request || !answered);
     end
   end
 
