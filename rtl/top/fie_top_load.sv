@@ -1,8 +1,9 @@
 // Fault-list load path. Each entry taken at the port is tagged with the slice that LOAD_SELECT names and
-// queues in a small buffer together with commit tokens, so a commit reaches its slice behind every entry
-// taken before it. The buffer head moves to its slice's ql_ registers unless that slice is still settling
-// after a commit, and then the head and everything behind it wait. load_ready is a register that looks
-// ahead by the entries that may already be on their way into the buffer.
+// queues in a small buffer. A commit takes no place there: it rides on the next entry taken, which sends
+// it before itself, or goes out once the buffer is empty, so it reaches its slice behind every entry taken
+// before it. The buffer head moves to its slice's ql_ registers unless that slice is still settling after
+// a commit, and then the head and everything behind it wait. load_ready is a register that looks ahead by
+// the entries that may already be on their way into the buffer.
 module fie_top_load (
   input  logic             clk_emu,
   input  logic             reset_in_n,
@@ -67,11 +68,17 @@ module fie_top_load (
   end
 
   // commit request
-  logic [1:0] commit_slice;
-  logic       insert_commit;
-  logic [2:0] buffer_count;
+  logic [1:0]      commit_slice;
+  logic            insert_commit;
+  logic [2:0]      buffer_count;
+  logic [3:0][8:0] entry_count;
+  logic            commit_filled;
 
-  assign insert_commit = commit_pending && !load_ready && !port_valid && buffer_count != 3'(DEPTH);
+  assign insert_commit = commit_pending && !load_ready && !port_valid;
+
+  // A commit of a slice that has taken no entry since its last commit would find an empty fill bank,
+  // and changes nothing.
+  assign commit_filled = insert_commit && entry_count[commit_slice] != '0;
 
   always_ff @(posedge clk_emu) begin
     if (!reset_n) begin
@@ -85,21 +92,38 @@ module fie_top_load (
     end
   end
 
+  // commits behind the buffered entries
+  logic [3:0] commit_after;
+  logic       trailing_send;
+  logic       push;
+
+  assign push = port_valid;
+  assign trailing_send = buffer_count == '0 && !push && commit_after != '0;
+
+  always_ff @(posedge clk_emu) begin
+    if (!reset_n) begin
+      commit_after <= '0;
+    end else begin
+      commit_after <= (push || trailing_send ? '0 : commit_after) | (commit_filled ? 4'b0001 << commit_slice : '0);
+    end
+  end
+
   // load buffer
-  logic        push;
-  logic [66:0] push_entry;
+  logic [69:0] push_entry;
   logic        pop;
-  logic [66:0] head_entry;
-  logic        head_commit;
+  logic [69:0] head_entry;
+  logic [3:0]  head_commit;
   logic [1:0]  head_slice;
   logic [63:0] head_data;
+  logic        head_commit_sent;
+  logic        head_commit_due;
+  logic [3:0]  commit_send;
   logic [3:0]  settling;
 
-  assign push = port_valid || insert_commit;
-  assign push_entry = insert_commit ? {1'b1, commit_slice, 64'd0} : {1'b0, port_slice, port_data};
+  assign push_entry = {commit_after, port_slice, port_data};
 
   fie_top_fifo #(
-    .WIDTH (67),
+    .WIDTH (70),
     .DEPTH (DEPTH)
   ) u_buffer (
     .clk       (clk_emu),
@@ -112,10 +136,31 @@ module fie_top_load (
     .count     (buffer_count)
   );
 
-  assign head_commit = head_entry[66];
+  assign head_commit = head_entry[69:66];
   assign head_slice = head_entry[65:64];
   assign head_data = head_entry[63:0];
-  assign pop = buffer_count != '0 && !settling[head_slice];
+  assign head_commit_due = buffer_count != '0 && head_commit != '0 && !head_commit_sent;
+  assign pop = buffer_count != '0 && !head_commit_due && !commit_send[head_slice] && !settling[head_slice];
+
+  always_ff @(posedge clk_emu) begin
+    if (!reset_n) begin
+      head_commit_sent <= 1'b0;
+    end else if (pop) begin
+      head_commit_sent <= 1'b0;
+    end else if (head_commit_due) begin
+      head_commit_sent <= 1'b1;
+    end
+  end
+
+  // The slices that a commit goes to have no entry left in the buffer ahead of it, and their fill banks
+  // are open, because only a commit closes them.
+  always_ff @(posedge clk_emu) begin
+    if (!reset_n) begin
+      commit_send <= '0;
+    end else begin
+      commit_send <= (head_commit_due ? head_commit : '0) | (trailing_send ? commit_after : '0);
+    end
+  end
 
   // ql_ registers
   logic [3:0] send;
@@ -147,8 +192,8 @@ module fie_top_load (
       ql_valid <= '0;
       ql_commit <= '0;
     end else begin
-      ql_valid <= send;
-      ql_commit <= send & {4{head_commit}};
+      ql_valid <= send | commit_send;
+      ql_commit <= commit_send;
     end
   end
 
@@ -170,7 +215,7 @@ module fie_top_load (
       if (!reset_n) begin
         settling[slice] <= 1'b0;
         settle_count[slice] <= '0;
-      end else if (send[slice] && head_commit) begin
+      end else if (commit_send[slice]) begin
         settling[slice] <= 1'b1;
         settle_count[slice] <= '0;
       end else if (settling[slice]) begin
@@ -186,8 +231,6 @@ module fie_top_load (
   end
 
   // entries since the last commit
-  logic [3:0][8:0] entry_count;
-
   for (genvar slice = 0; slice < 4; slice++) begin : g_count
     always_ff @(posedge clk_emu) begin
       if (!reset_n) begin
@@ -226,7 +269,8 @@ module fie_top_load (
   end
 
   // status
-  assign load_idle = !port_valid && buffer_count == '0 && !commit_pending && ql_valid == '0 && settle_early == '0;
+  assign load_idle = !port_valid && buffer_count == '0 && !commit_pending && commit_after == '0 && commit_send == '0 &&
+                     ql_valid == '0 && settle_early == '0;
   assign fill_open = ready_sample;
 
 endmodule

@@ -205,6 +205,7 @@ module fie_top_register_control (
             issue <= target;
             state <= STATE_RESPONSE;
           end else if (commit_access) begin
+            commit_write <= 1'b1;
             state <= STATE_COMMIT;
           end else begin
             if (select_write) begin
@@ -215,9 +216,10 @@ module fie_top_register_control (
             state <= STATE_ACKNOWLEDGE;
           end
         end
+        // The acknowledge waits until the load path has queued the commit, which takes a few cycles
+        // whatever waits in its buffer.
         STATE_COMMIT: begin
-          if (!commit_pending) begin
-            commit_write <= 1'b1;
+          if (!commit_write && !commit_pending) begin
             acknowledge <= 1'b1;
             state <= STATE_ACKNOWLEDGE;
           end
