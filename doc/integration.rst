@@ -419,7 +419,7 @@ own side.
      - 250 / 0
    * - rst_emu_n, rst_reg_n
      - none
-     - Asynchronous. The wire to the synchronizer is bounded to 1,000 ps
+     - Asynchronous. The wire to each synchronizer is bounded to 1,000 ps
        without clock latency, and hold is not checked.
      -
 
@@ -518,10 +518,13 @@ Resets
 
 rst_emu_n resets the clk_emu domain, the partitions included, and rst_reg_n
 the clk_reg domain. Both are active low and asynchronous to both clocks. Each
-raw reset pin feeds only a two-stage synchronizer in its own domain, and every
-other flop takes the synchronized reset as a synchronous input, because no
-ASAP7 scan flop has an asynchronous reset. The two resets are independent and
-need no order. Both clocks must run while either reset is asserted.
+raw reset pin feeds only two-stage synchronizers: rst_reg_n the one of the
+clk_reg domain, and rst_emu_n the one of the clk_emu domain and a second one
+in the register port's clk_reg side, which holds reg_ack low during a clk_emu
+reset. Every other flop takes the synchronized reset as a synchronous input,
+because no ASAP7 scan flop has an asynchronous reset. The two resets are
+independent and need no order. Both clocks must run while either reset is
+asserted.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +555,13 @@ A reset of one domain alone has these effects at the ports:
        engine
      - No effect. Segments, slots, queues, records and counters carry on.
    * - reg_ack
-     - Low, or kept low, within 4 clk_reg cycles of rst_emu_n falling. An
-       access whose reg_req is high then, or rises during the reset, is
-       performed once the domain is out of reset and acknowledged as usual.
+     - Can rise only at the first rising clk_reg edge at which rst_emu_n is
+       low (the first two when the synchronizer's first stage resolves a
+       cycle late), and is 0 from the next one until the domain is out of
+       reset. An access acknowledged by then is not performed again. Any
+       other access whose reg_req is high then, or rises during the reset,
+       is performed once the domain is out of reset and acknowledged as
+       usual.
      - 0 within 3 clk_reg cycles of rst_reg_n falling, for as long as the
        reset lasts. An access in progress is aborted.
    * - reg_rdata
@@ -573,10 +580,13 @@ reset may or may not have taken effect, so the host should repeat it.
    * - After
      - First access
    * - rst_emu_n rises
-     - Segments, strobes, load entries and register accesses are taken from
-       the 8th clk_emu cycle (the 9th when the synchronizer's first stage
-       resolves a cycle late), and load_ready rises then. A segment presented
-       earlier is lost and does not advance the slots' LFSRs.
+     - With the cycle in which rst_emu_n rises counted as cycle 0, the first
+       segment, strobe word or load entry is sampled at the 9th rising
+       clk_emu edge after the release, which ends cycle 8 (the 10th edge
+       when the synchronizer's first stage resolves a cycle late), and
+       load_ready is 1 in that cycle. Register accesses arrive later. A
+       segment presented earlier is lost and does not advance the slots'
+       LFSRs.
    * - rst_reg_n rises
      - An access that starts in the first clk_reg cycle is served normally.
 

@@ -36,16 +36,19 @@ Clocks and resets
 
 Both clocks run while either reset is asserted. rst_emu_n must stay low for at
 least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles. Each is
-sampled by a two-stage synchronizer in its own domain. load_ready and
+sampled by a two-stage synchronizer in its own domain, and rst_emu_n by a
+second one in the clk_reg domain for the register port. load_ready and
 result_valid are low within 4 clk_emu cycles of rst_emu_n falling, and the
 whole clk_emu domain, partitions included, is in reset from the fifth edge.
 
-The clk_emu domain takes segments, strobes, load entries and register
-accesses from the 8th clk_emu cycle after rst_emu_n rises (the 9th when the
-synchronizer's first stage resolves a cycle late), and load_ready rises then.
-A segment presented earlier is lost, and does not advance the slots' LFSRs.
-seg_out_data is undefined until the first segment taken after reset leaves
-the engine.
+Count the cycle in which rst_emu_n rises as cycle 0. The first segment, strobe
+word or load entry that the clk_emu domain takes is sampled at the 9th rising
+clk_emu edge after the release, which ends cycle 8 (the 10th edge when the
+synchronizer's first stage resolves a cycle late), and load_ready is 1 in
+that cycle. Register accesses reach the domain later, through the register
+port's synchronizers. A segment presented earlier is lost, and does not
+advance the slots' LFSRs. seg_out_data is undefined until the first segment
+taken after reset leaves the engine.
 
 A reset of the clk_emu domain alone:
 
@@ -53,13 +56,18 @@ A reset of the clk_emu domain alone:
   lost), the load buffer, the record writer, both result buffers, the class
   counters, the histogram and every sticky flag and count;
 - holds load_ready and result_valid low until the domain is out of reset;
-- holds a register access: reg_ack goes low, or stays low, within 4 clk_reg
-  cycles of rst_emu_n falling. An access whose reg_req is high then, or rises
-  during the reset, is performed once the domain is out of reset, and is
-  acknowledged as usual. A write that was performed before the reset is lost
-  with the rest of the domain's state, and the repeated write then takes
-  effect after the reset.
+- holds register accesses as described below;
 - leaves the clk_reg domain alone: reg_rdata keeps its value.
+
+reg_ack changes only at rising clk_reg edges. Of the rising clk_reg edges at
+which rst_emu_n is low, reg_ack can rise only at the first (at the first two
+when the synchronizer's first stage resolves a cycle late), and it is 0 from
+the next one until the domain is out of reset. An access acknowledged by then
+was performed before the reset, so a write of it is lost with the rest of the
+domain's state. It is not performed again, even if reg_req stays high across
+the reset. Any other access whose reg_req is high then, or rises during the
+reset, is performed once the domain is out of reset and acknowledged as usual,
+so its write takes effect after the reset.
 
 A reset of the clk_reg domain alone:
 

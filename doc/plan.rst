@@ -78,7 +78,9 @@ In ``func`` scan_en is 0 by case analysis. In ``shift`` scan_en is 1 and both
 clocks run at 100 MHz. clk_emu and clk_reg are asynchronous; the register port
 is the only crossing.
 
-Each raw reset pin feeds only a synchronizer (``fie_sync``) in its own domain.
+Each raw reset pin feeds only synchronizers (``fie_sync``): rst_reg_n the one
+of the clk_reg domain, and rst_emu_n the one of the clk_emu domain and a second
+one in the register port, where it holds reg_ack low during a clk_emu reset.
 Every other flop takes the synchronized reset as a synchronous input, because
 no ASAP7 scan flop has an asynchronous reset. The top passes its synchronized
 clk_emu reset to each partition's ``rst_emu_n`` pin through registers, and
