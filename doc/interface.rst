@@ -272,22 +272,33 @@ are both 1. It goes to the slice that LOAD_SELECT names at that moment, and is
 written into that slice's fill bank. Each slice has two banks of 256 entries.
 The slice, not the host, decides which bank is filled.
 
-A write to LOAD_COMMIT commits the selected slice's fill bank. The write is
-acknowledged once the commit is queued behind the entries already taken, and
-load_ready stays low until then; a second commit written while the first
-still waits behind a closed fill bank is acknowledged only when the first gets
-in, which can take longer than the usual 16 clk_reg cycles. The commit is
-ordered after every entry that transferred before the write's reg_req rose,
-and before every entry that transfers after its reg_ack rose. Entries that
-transfer while the write is in progress may fall on either side, so the host
-stops loading during a commit. The same holds for a write to LOAD_SELECT. A
-commit must hold whole faults: the load path does not look at fault ids.
+A write to LOAD_COMMIT commits the selected slice's fill bank. The commit
+takes no place of its own in the load buffer. It is queued behind the entries
+already taken, whatever waits there, and the write is acknowledged once it is
+queued, within the usual 16 clk_reg cycles, with load_ready low until then.
+The commit is ordered after every entry that transferred before the write's
+reg_req rose, and before every entry that transfers after its reg_ack rose.
+Entries that transfer while the write is in progress may fall on either side,
+so the host stops loading during a commit. The same holds for a write to
+LOAD_SELECT. A commit must hold whole faults: the load path does not look at
+fault ids.
+
+A commit reaches its slice once every entry taken before it has left the load
+buffer. A second commit of a slice whose fill bank is closed, with no entry
+for the slice since the first, is a commit of an empty fill bank and changes
+nothing. Entries loaded between the two wait in the load buffer until the
+slice opens its fill bank, and the second commit then commits the bank that
+they fill.
 
 load_ready is 0 while the clk_emu domain is in reset, while a commit is being
-passed to the slice, while the load buffer is full, and once 256 entries have
-transferred for the selected slice since its last commit. It can then stay 0
-until the host commits or selects another slice. One entry per cycle is
-sustained while the selected slice has an open fill bank.
+queued, while the load buffer is full, and once 256 entries have transferred
+for the selected slice since its last commit. It can then stay 0 until the
+host commits or selects another slice. One entry per cycle is sustained while
+the selected slice has an open fill bank and the load buffer holds no entry
+for a slice whose fill bank is closed, since such entries hold back every
+entry behind them. They wait at the head of the 4-entry load buffer until
+their slice opens its fill bank, so 2 entries waiting for slice 0 let only 2
+entries for slice 1 in, although slice 1's fill bank is open.
 
 After a commit the slice makes the committed bank its drain bank as soon as
 its current drain bank is empty, and opens the other bank for filling. Until
@@ -585,7 +596,8 @@ Top, 0x0000 to 0x00FF
    * - 0x0003
      - LOAD_COMMIT
      - WO
-     - Any write commits the selected slice's fill bank.
+     - Any write commits the selected slice's fill bank. A commit of an empty
+       fill bank, with LOAD_COUNT at 0, changes no bank.
    * - 0x0004
      - LOAD_COUNT
      - RO
