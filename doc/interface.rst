@@ -36,16 +36,19 @@ Clocks and resets
 
 Both clocks run while either reset is asserted. rst_emu_n must stay low for at
 least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles. Each is
-sampled by a two-stage synchronizer in its own domain. load_ready and
+sampled by a two-stage synchronizer in its own domain, and rst_emu_n by a
+second one in the clk_reg domain for the register port. load_ready and
 result_valid are low within 4 clk_emu cycles of rst_emu_n falling, and the
 whole clk_emu domain, partitions included, is in reset from the fifth edge.
 
-The clk_emu domain takes segments, strobes, load entries and register
-accesses from the 8th clk_emu cycle after rst_emu_n rises (the 9th when the
-synchronizer's first stage resolves a cycle late), and load_ready rises then.
-A segment presented earlier is lost, and does not advance the slots' LFSRs.
-seg_out_data is undefined until the first segment taken after reset leaves
-the engine.
+Count the cycle in which rst_emu_n rises as cycle 0. The first segment, strobe
+word or load entry that the clk_emu domain takes is sampled at the 9th rising
+clk_emu edge after the release, which ends cycle 8 (the 10th edge when the
+synchronizer's first stage resolves a cycle late), and load_ready is 1 in
+that cycle. Register accesses reach the domain later, through the register
+port's synchronizers. A segment presented earlier is lost, and does not
+advance the slots' LFSRs. seg_out_data is undefined until the first segment
+taken after reset leaves the engine.
 
 A reset of the clk_emu domain alone:
 
@@ -53,13 +56,18 @@ A reset of the clk_emu domain alone:
   lost), the load buffer, the record writer, both result buffers, the class
   counters, the histogram and every sticky flag and count;
 - holds load_ready and result_valid low until the domain is out of reset;
-- holds a register access: reg_ack goes low, or stays low, within 4 clk_reg
-  cycles of rst_emu_n falling. An access whose reg_req is high then, or rises
-  during the reset, is performed once the domain is out of reset, and is
-  acknowledged as usual. A write that was performed before the reset is lost
-  with the rest of the domain's state, and the repeated write then takes
-  effect after the reset.
+- holds register accesses as described below;
 - leaves the clk_reg domain alone: reg_rdata keeps its value.
+
+reg_ack changes only at rising clk_reg edges. Of the rising clk_reg edges at
+which rst_emu_n is low, reg_ack can rise only at the first (at the first two
+when the synchronizer's first stage resolves a cycle late), and it is 0 from
+the next one until the domain is out of reset. An access acknowledged by then
+was performed before the reset, so a write of it is lost with the rest of the
+domain's state. It is not performed again, even if reg_req stays high across
+the reset. Any other access whose reg_req is high then, or rises during the
+reset, is performed once the domain is out of reset and acknowledged as usual,
+so its write takes effect after the reset.
 
 A reset of the clk_reg domain alone:
 
@@ -264,22 +272,33 @@ are both 1. It goes to the slice that LOAD_SELECT names at that moment, and is
 written into that slice's fill bank. Each slice has two banks of 256 entries.
 The slice, not the host, decides which bank is filled.
 
-A write to LOAD_COMMIT commits the selected slice's fill bank. The write is
-acknowledged once the commit is queued behind the entries already taken, and
-load_ready stays low until then; a second commit written while the first
-still waits behind a closed fill bank is acknowledged only when the first gets
-in, which can take longer than the usual 16 clk_reg cycles. The commit is
-ordered after every entry that transferred before the write's reg_req rose,
-and before every entry that transfers after its reg_ack rose. Entries that
-transfer while the write is in progress may fall on either side, so the host
-stops loading during a commit. The same holds for a write to LOAD_SELECT. A
-commit must hold whole faults: the load path does not look at fault ids.
+A write to LOAD_COMMIT commits the selected slice's fill bank. The commit
+takes no place of its own in the load buffer. It is queued behind the entries
+already taken, whatever waits there, and the write is acknowledged once it is
+queued, within the usual 16 clk_reg cycles, with load_ready low until then.
+The commit is ordered after every entry that transferred before the write's
+reg_req rose, and before every entry that transfers after its reg_ack rose.
+Entries that transfer while the write is in progress may fall on either side,
+so the host stops loading during a commit. The same holds for a write to
+LOAD_SELECT. A commit must hold whole faults: the load path does not look at
+fault ids.
+
+A commit reaches its slice once every entry taken before it has left the load
+buffer. A second commit of a slice whose fill bank is closed, with no entry
+for the slice since the first, is a commit of an empty fill bank and changes
+nothing. Entries loaded between the two wait in the load buffer until the
+slice opens its fill bank, and the second commit then commits the bank that
+they fill.
 
 load_ready is 0 while the clk_emu domain is in reset, while a commit is being
-passed to the slice, while the load buffer is full, and once 256 entries have
-transferred for the selected slice since its last commit. It can then stay 0
-until the host commits or selects another slice. One entry per cycle is
-sustained while the selected slice has an open fill bank.
+queued, while the load buffer is full, and once 256 entries have transferred
+for the selected slice since its last commit. It can then stay 0 until the
+host commits or selects another slice. One entry per cycle is sustained while
+the selected slice has an open fill bank and the load buffer holds no entry
+for a slice whose fill bank is closed, since such entries hold back every
+entry behind them. They wait at the head of the 4-entry load buffer until
+their slice opens its fill bank, so 2 entries waiting for slice 0 let only 2
+entries for slice 1 in, although slice 1's fill bank is open.
 
 After a commit the slice makes the committed bank its drain bank as soon as
 its current drain bank is empty, and opens the other bank for filling. Until
@@ -577,7 +596,8 @@ Top, 0x0000 to 0x00FF
    * - 0x0003
      - LOAD_COMMIT
      - WO
-     - Any write commits the selected slice's fill bank.
+     - Any write commits the selected slice's fill bank. A commit of an empty
+       fill bank, with LOAD_COUNT at 0, changes no bank.
    * - 0x0004
      - LOAD_COUNT
      - RO
