@@ -115,8 +115,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$emu -max 250 $scan_outputs
   set_output_delay {*}$emu -min 0 $scan_outputs
 
-  # Each reset pin feeds only the first stage of its own synchronizer. Its domain's clock launches it
-  # only so that the path is timed at all.
+  # Each reset pin feeds only first stages of synchronizers: rst_reg_n that of clk_reg, rst_emu_n those
+  # of clk_emu and the one in clk_reg that holds reg_ack low. Its domain's clock launches it only so that
+  # the path is timed at all.
   set_input_delay {*}$emu 0 [boundary_ports rst_emu_n]
   set_input_delay {*}$reg 0 [boundary_ports rst_reg_n]
 

@@ -152,8 +152,9 @@ takes the burst field out of the model's record and the field test fails.
        LOAD_SELECT, or spills into the next bank, splitting a fault.
      - high
      - Each entry is tagged with its slice when accepted; at most 256 entries
-       per slice between commits; a commit is a token ordered behind earlier
-       entries; commits hold whole faults.
+       per slice between commits; a commit is ordered behind earlier entries and
+       goes to the slice with the next entry or alone once the load buffer is
+       empty; commits hold whole faults.
      - ``queue`` (the 256-entry limit, commits with and without a
        waiting bank); ``load_select`` (a LOAD_SELECT change with entries
        still in the load buffer, and the limit of one slice while another

@@ -53,7 +53,7 @@ output_ns = [0.0, 0.25]
 scheme = "reset"
 from = ["rst_emu_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each raw reset pin feeds only the two-stage synchronizer of its own domain"
+reason = "each raw reset pin feeds only two-stage synchronizers: rst_reg_n that of clk_reg, rst_emu_n that of clk_emu and one in clk_reg that holds reg_ack low from the second clk_reg edge of a clk_emu reset"
 
 [[crossing]]
 scheme = "synchroniser"
