@@ -34,7 +34,8 @@ Clocks and resets
      - in
      - Active-low reset of the clk_reg domain, asynchronous to both clocks.
 
-Both clocks run while either reset is asserted. rst_emu_n must stay low for at
+Both clocks run while either reset is asserted. clk_reg may stop while no
+access is in progress and neither reset is asserted. rst_emu_n must stay low for at
 least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles. Each is
 sampled by a two-stage synchronizer in its own domain, and rst_emu_n by a
 second one in the clk_reg domain for the register port. load_ready and
@@ -301,7 +302,8 @@ their slice opens its fill bank, so 2 entries waiting for slice 0 let only 2
 entries for slice 1 in, although slice 1's fill bank is open.
 
 After a commit the slice makes the committed bank its drain bank as soon as
-its current drain bank is empty, and opens the other bank for filling. Until
+at most two entries of its current drain bank are left, which the slice has
+already read ahead, and opens the other bank for filling. Until
 then entries for that slice wait in the load buffer. A slice therefore holds at
 most one committed bank besides the one being drained.
 
@@ -365,7 +367,8 @@ A window runs from the first strobe word after the previous window closed up
 to and including the cycle with strobe_valid and strobe_sig both 1. The step of
 a strobe word is the number of strobe words (strobe_valid without strobe_sig)
 earlier in the same window, so the first has step 0. The fabric numbers
-seg_in_step on the same scale.
+seg_in_step on the same scale. Steps are 16 bits wide, and a first mismatch at step
+0xFFFF would read as none, so a window holds at most 65,535 strobe words.
 
 The fabric must keep three distances:
 
@@ -586,7 +589,9 @@ Top, 0x0000 to 0x00FF
    * - 0x0001
      - STATUS
      - RO
-     - bit 0 WINDOW_READY: no slice is refilling. bit 1 LOAD_IDLE: the load
+     - bit 0 WINDOW_READY: no slice is refilling. A read whose reg_req
+       rises after the strobe_sig cycle, or after START is acknowledged,
+       shows the refill that it starts. bit 1 LOAD_IDLE: the load
        buffer is empty and no commit is pending. bits 7:4 FILL_OPEN: slice
        s has an open fill bank (bit 4+s).
    * - 0x0002
@@ -627,8 +632,8 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
    * - 0x00
      - SLICE_STATUS
      - RO
-     - bits 8:0 entries in the fill bank. bits 17:9 entries left in the drain
-       bank. bit 18 fill bank open. bit 19 a committed bank waits. bit 20
+     - bits 8:0 entries in the fill bank. bits 17:9 entries left to load
+       from the drain bank, the two read ahead included. bit 18 fill bank open. bit 19 a committed bank waits. bit 20
        refill running. bits 24:21 copy c holds a fault (bit 21+c).
    * - 0x01
      - SLICE_CONFIG
@@ -697,7 +702,10 @@ Where requests meet
   not counted.
 - A read of a counter in the cycle it changes returns either value.
 - A write to SLICE_CONFIG during traffic takes effect between two segments;
-  segments within 8 cycles of its reg_ack may see either setting. A new
+  segments that enter between the rise of reg_req and reg_ack may see either
+  setting. A new
   BURST is taken by faults whose first entry is loaded after its reg_ack; a
   fault loaded while the write is in progress may take either width.
 - START during a window retires every slot of every slice without records.
+  The observer's window carries on, so the records of faults that START
+  loads during a window include mismatches seen before it.

@@ -107,7 +107,8 @@ fie_slice
      - Description
    * - clk_emu, rst_emu_n
      - in
-     - Clock; synchronous active-low reset from the top.
+     - Clock; synchronous active-low reset from the top. A partition takes
+       every input from the 3rd cycle after its rst_emu_n rises.
    * - slice_id[1:0]
      - in
      - Static slice number, tied in the top. Selects the slots' seeds.
@@ -136,14 +137,15 @@ fie_slice
      - out
      - Per copy c of the slice: fault id (12 bits at 12c), fault loaded,
        fired, first-firing step (16 bits at 16c), late, dropped, burst width
-       (2 bits at 2c, 0 in the base revision).
+       (2 bits at 2c, 0 in the base revision). A firing shows on obs_fired
+       within 7 cycles of its segment at the slice's pins.
    * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0]
      - in
      - Register bus request, a one-cycle pulse.
    * - rb_rvalid, rb_rdata[31:0]
      - out
      - One-cycle response to each request; read data for a read, 0 for a
-       write.
+       write. rb_rvalid comes within 8 cycles of rb_valid (2 at the slice).
    * - scan_en, scan_in[7:0], scan_out[7:0]
      - in/out
      - Scan; scan_out tied low in the RTL.
@@ -152,8 +154,8 @@ The top sends at most 256 entries to a slice between two commits. After it
 sends a commit it sends nothing more to that slice until ql_ready, sampled at
 least 8 cycles after the commit left the top, is 1. A commit reaching the
 slice closes the fill bank, and ql_ready falls at the slice's pin within 2
-cycles. If the drain bank is empty the slice swaps at once and ql_ready rises
-again.
+cycles. If at most two entries of the drain bank are left, the slice swaps at
+once and ql_ready rises again.
 
 The ``obs_`` outputs are steady within a window: they change only in a refill
 and while the fault's first firing is recorded. win_end and ``ql_`` entries that
