@@ -285,7 +285,8 @@ LOAD_SELECT. A commit must hold whole faults: the load path does not look at
 fault ids.
 
 A commit reaches its slice once every entry taken before it has left the load
-buffer. A second commit of a slice whose fill bank is closed, with no entry
+buffer. A commit acknowledged before a strobe_sig is in the refill that the
+strobe_sig starts, unless it waits behind a closed fill bank. A second commit of a slice whose fill bank is closed, with no entry
 for the slice since the first, is a commit of an empty fill bank and changes
 nothing. Entries loaded between the two wait in the load buffer until the
 slice opens its fill bank, and the second commit then commits the bank that
