@@ -57,6 +57,19 @@ module fie_observer_registers (
     end
   end
 
+  // The buffers report a drop one cycle before the statistics count the same record, so the drop is
+  // held one cycle more. All of a record's counts then change at one edge, and a CLEAR at that edge
+  // takes every one of them.
+  logic drop_delayed;
+
+  always_ff @(posedge clk_emu) begin
+    if (reset) begin
+      drop_delayed <= 1'b0;
+    end else begin
+      drop_delayed <= drop;
+    end
+  end
+
   // Sticky flags
   logic overrun_flag;
   logic drop_flag;
@@ -67,7 +80,7 @@ module fie_observer_registers (
       drop_flag <= 1'b0;
     end else begin
       overrun_flag <= overrun_flag | overrun;
-      drop_flag <= drop_flag | drop;
+      drop_flag <= drop_flag | drop_delayed;
     end
   end
 
@@ -76,7 +89,7 @@ module fie_observer_registers (
   logic        drops_enable;
   logic        drops_clock;
 
-  assign drops_enable = reset | clear | drop;
+  assign drops_enable = reset | clear | drop_delayed;
 
   fie_clock_gate u_drops_gate (
     .clk         (clk_emu),
