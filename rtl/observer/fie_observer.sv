@@ -20,6 +20,7 @@ module fie_observer (
   output logic         result_valid,
   output logic [63:0]  result_data,
   input  logic         result_ready,
+  input  logic         result_taken,
   input  logic         rb_valid,
   input  logic         rb_we,
   input  logic [7:0]   rb_addr,
@@ -48,6 +49,7 @@ module fie_observer (
   logic [15:0]  obs_dropped_q;
   logic [31:0]  obs_burst_q;
   logic         result_ready_q;
+  logic         result_taken_q;
   logic         rb_valid_q;
   logic         rb_we_q;
   logic [7:0]   rb_addr_q;
@@ -68,6 +70,7 @@ module fie_observer (
     obs_dropped_q <= obs_dropped;
     obs_burst_q <= obs_burst;
     result_ready_q <= result_ready;
+    result_taken_q <= result_taken;
     rb_valid_q <= rb_valid;
     rb_we_q <= rb_we;
     rb_addr_q <= rb_addr;
@@ -248,6 +251,7 @@ module fie_observer (
     .result_ready    (result_ready_q),
     .result_valid    (result_valid),
     .result_data     (result_data),
+    .result_taken    (result_taken_q),
     .drop            (drop),
     .draining        (draining),
     .active_count    (active_count),

@@ -1,8 +1,9 @@
 // Records are written into the active one of two 256-record SRAMs while the other drains to the top,
-// one record in every cycle in which the registered result_ready is 1. The buffers swap once the drain
-// side is empty and the active buffer holds records, and either no window's records are still being
-// written or the active buffer is full. A record that finds the active buffer full while the other is
-// still draining is dropped.
+// one record in every cycle in which the registered result_ready is 1. The buffers swap once the other
+// buffer has been read out and the active buffer holds records, and either no window's records are
+// still being written or the active buffer is full. A record that finds the active buffer full while
+// the other is still draining is dropped. The status counts a record as left to drain from its write
+// until the top reports that the host has taken it at the result port.
 module fie_observer_buffers (
   input  logic        clk_emu,
   input  logic        reset,
@@ -17,6 +18,7 @@ module fie_observer_buffers (
   input  logic        result_ready,
   output logic        result_valid,
   output logic [63:0] result_data,
+  input  logic        result_taken,
 
   // Status
   output logic        drop,
@@ -26,6 +28,7 @@ module fie_observer_buffers (
 );
 
   logic       active;
+  logic [8:0] unread;
   logic [7:0] drain_address;
   logic       active_full;
   logic       active_empty;
@@ -41,9 +44,9 @@ module fie_observer_buffers (
   // Swap, write and read decisions
   assign active_full = active_count[8];
   assign active_empty = (active_count == 9'd0);
-  assign drain_empty = (drain_remaining == 9'd0);
+  assign drain_empty = (unread == 9'd0);
   assign read_issue = !drain_empty & result_ready;
-  assign read_last = read_issue & (drain_remaining == 9'd1);
+  assign read_last = read_issue & (unread == 9'd1);
   assign drain_free = drain_empty | read_last;
 
   // The buffers may swap in the cycle of the last read to avoid a gap in a backlog drain. A record
@@ -107,12 +110,12 @@ module fie_observer_buffers (
 
   always_ff @(posedge drain_clock) begin
     if (reset) begin
-      drain_remaining <= '0;
+      unread <= '0;
     end else if (swap) begin
-      drain_remaining <= active_count;
+      unread <= active_count;
       drain_address <= '0;
     end else begin
-      drain_remaining <= drain_remaining - 9'd1;
+      unread <= unread - 9'd1;
       drain_address <= drain_address + 8'd1;
     end
   end
@@ -229,6 +232,32 @@ module fie_observer_buffers (
     end
   end
 
-  assign draining = !drain_empty | (|read_stage);
+  // Records read out and not yet taken
+  // The top's result buffer and port register hold at most 17 of them, and the top reports a transfer
+  // two cycles late, so at most 19 are counted here.
+  logic [4:0] sent;
+  logic       sent_enable;
+  logic       sent_clock;
+
+  assign sent_enable = reset | read_issue | result_taken;
+
+  fie_clock_gate u_sent_gate (
+    .clk         (clk_emu),
+    .enable      (sent_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sent_clock)
+  );
+
+  always_ff @(posedge sent_clock) begin
+    if (reset) begin
+      sent <= '0;
+    end else begin
+      sent <= sent + 5'(read_issue) - 5'(result_taken);
+    end
+  end
+
+  // Status
+  assign draining = !drain_empty | (sent != '0);
+  assign drain_remaining = unread + 9'(sent);
 
 endmodule

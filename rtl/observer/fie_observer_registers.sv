@@ -39,8 +39,8 @@ module fie_observer_registers (
   localparam logic [7:0] OBS_CONTROL = 8'h01;
   localparam logic [7:0] RECORD_DROPS = 8'h02;
 
-  // OBS_CONTROL. FLUSH keeps no state, because the buffers already swap as soon as the drain side is
-  // empty and no records are being written, which is every case in which a flush could act.
+  // OBS_CONTROL. FLUSH keeps no state, because the buffers already swap as soon as the other buffer has
+  // been read out and no records are being written, which is every case in which a flush could act.
   logic control_write;
 
   assign control_write = request_valid & request_write & (request_address == OBS_CONTROL);

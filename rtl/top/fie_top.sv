@@ -149,6 +149,7 @@ module fie_top (
   logic        observer_result_valid;
   logic [63:0] observer_result_data;
   logic        observer_result_ready;
+  logic        observer_result_taken;
 
   fie_top_result u_result (
     .clk_emu        (clk_emu),
@@ -158,6 +159,7 @@ module fie_top (
     .observer_valid (observer_result_valid),
     .observer_data  (observer_result_data),
     .observer_ready (observer_result_ready),
+    .observer_taken (observer_result_taken),
     .result_valid   (result_valid),
     .result_data    (result_data),
     .result_ready   (result_ready)
@@ -412,6 +414,7 @@ module fie_top (
     .result_valid  (observer_result_valid),
     .result_data   (observer_result_data),
     .result_ready  (observer_result_ready),
+    .result_taken  (observer_result_taken),
     .rb_valid      (rb_valid[4]),
     .rb_we         (rb_we[4]),
     .rb_addr       (rb_addr[4]),

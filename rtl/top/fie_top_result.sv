@@ -1,7 +1,8 @@
 // Result drain. Records from the observer land in a 16-entry buffer beside the east port, and the port
 // registers offer them one at a time under valid/ready. result_ready at the port steers the port
 // registers' load in the same cycle, so one record per cycle is sustained. The observer's result_ready
-// is lowered early enough that the buffer absorbs every record still on its way.
+// is lowered early enough that the buffer absorbs every record still on its way. The observer counts
+// a record as left to drain until it hears of its transfer at the port.
 module fie_top_result (
   input  logic        clk_emu,
   input  logic        reset_in_n,
@@ -10,6 +11,7 @@ module fie_top_result (
   input  logic        observer_valid,
   input  logic [63:0] observer_data,
   output logic        observer_ready,
+  output logic        observer_taken,
   output logic        result_valid,
   output logic [63:0] result_data,
   input  logic        result_ready
@@ -111,6 +113,15 @@ module fie_top_result (
       observer_ready <= 1'b0;
     end else begin
       observer_ready <= held <= READY_LIMIT;
+    end
+  end
+
+  // transfers to the observer
+  always_ff @(posedge clk_emu) begin
+    if (!reset_n) begin
+      observer_taken <= 1'b0;
+    end else begin
+      observer_taken <= result_valid && result_ready;
     end
   end
 
