@@ -447,8 +447,10 @@ Result record
      - reserved
      - 0.
 
-Every record also updates the class counters, and a record with a valid
-latency adds one to histogram bin ``min(latency >> HIST_SHIFT, 31)``.
+Every record that the record writer produces updates the class counters, one
+dropped for lack of buffer space included, and a record with a valid latency
+adds one to histogram bin ``min(latency >> HIST_SHIFT, 31)``. Records
+discarded by an early window end are not counted.
 
 Result drain
 ------------
@@ -475,13 +477,23 @@ unchanged, until the record transfers. Records leave in the order in which
 they were written.
 
 The observer writes records into the active one of two result buffers of 256
-records. The buffers swap when the drain side has emptied the other buffer and
-either the active buffer holds records and no window's records are still being
-written, or the active buffer is full. The drain then
-offers every record of the newly inactive buffer. A record that finds the
-active buffer full while the other is still draining is dropped, counted in
-RECORD_DROPS, and sets OBS_STATUS.RECORD_DROP. One record per cycle is
-sustained while the host keeps result_ready at 1.
+records. The other buffer is read out into a 16-record result buffer in the
+top, which offers the records at the port. The drain side is every record
+that has left the active buffer in a swap and that the host has not yet
+taken, whether it is still in the inactive buffer, on its way to the top, in
+the top's result buffer or offered at the port. The buffers swap once every
+record of the inactive buffer has been read out into the top, even while the
+top's result buffer still holds records, and either the active buffer holds
+records and no window's records are still being written, or the active
+buffer is full. The drain then offers every record of the newly inactive
+buffer. A record that finds the active buffer full before the other has been
+read out is dropped, counted in RECORD_DROPS, and sets
+OBS_STATUS.RECORD_DROP. One record per cycle is sustained while the host
+keeps result_ready at 1.
+
+OBS_STATUS bits 21:13 count the records on the drain side. A record stays
+counted for 2 cycles after it transfers, so a read of OBS_STATUS whose
+reg_req rises after a transfer no longer counts that record.
 
 Register port
 -------------
@@ -641,14 +653,17 @@ Observer, 0x2000 to 0x20FF
    * - 0x00
      - OBS_STATUS
      - RO
-     - bit 0 OVERRUN (sticky). bit 1 RECORD_DROP (sticky). bit 2 records
-       being written. bit 3 records being drained. bits 12:4 records in the
-       active buffer. bits 21:13 records left to drain.
+     - bit 0 OVERRUN (sticky): set when a window end discards records. bit 1
+       RECORD_DROP (sticky). bit 2 records being written. bit 3 records being
+       drained, 1 while bits 21:13 are not 0. bits 12:4 records in the active
+       buffer. bits 21:13 records left to drain, those on the drain side
+       (see `Result drain`_).
    * - 0x01
      - OBS_CONTROL
      - RW
      - bit 0 FLUSH: accepted and without effect, because the buffers already
-       swap as soon as the drain side is idle; reads 0. bit 1 CLEAR, write 1: clear class counters,
+       swap as soon as the inactive buffer has been read out and no records
+       are being written; reads 0. bit 1 CLEAR, write 1: clear class counters,
        histogram, RECORD_DROPS and the sticky flags; reads 0. bits 11:8
        HIST_SHIFT, reset 0.
    * - 0x02
@@ -673,8 +688,10 @@ Observer, 0x2000 to 0x20FF
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A CLEAR in the same cycle as a record's count update wins: that record is
-  not counted.
+- All of a record's count updates take effect in one cycle: its class
+  counter, its histogram bin, BURST_COUNT in the final RTL drop, and
+  RECORD_DROPS and RECORD_DROP for a dropped record. A CLEAR in that cycle
+  wins over all of them, so a record is counted in every one or in none.
 - A read of a counter in the cycle it changes returns either value.
 - A write to SLICE_CONFIG during traffic takes effect between two segments;
   segments within 8 cycles of its reg_ack may see either setting. A new

@@ -188,6 +188,11 @@ fie_observer
      - The top's result buffer has room. The observer sends only in cycles
        in which the registered result_ready is 1. The top's buffer takes
        every record sent up to 8 cycles after it lowers result_ready.
+   * - result_taken
+     - in
+     - One-cycle pulse in the cycle after each transfer at the top's result
+       port. OBS_STATUS counts a record as left to drain until the observer
+       has registered its pulse.
    * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0], rb_rvalid, rb_rdata[31:0]
      - in/out
      - Register bus, as at the slice.
