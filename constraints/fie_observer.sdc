@@ -62,7 +62,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port groups
-set lane_inputs [boundary_ports strobe_* result_ready]
+set lane_inputs [boundary_ports strobe_* result_ready result_taken]
 set lane_outputs [boundary_ports result_valid result_data*]
 set channel_inputs [boundary_ports rst_emu_n obs_* rb_valid rb_we rb_addr* rb_wdata* scan_in*]
 set channel_outputs [boundary_ports rb_rvalid rb_rdata* scan_out*]
@@ -74,7 +74,7 @@ set channel_outputs [boundary_ports rb_rvalid rb_rdata* scan_out*]
 #   lanes: strobes come from the top's port registers in its west column and
 #   results go to its east column, at most 25 um away (one repeater, 41 ps):
 #   163 ps, budget 350 ps. result_ready is the registered ready of the top's
-#   result buffer, which stands in the east column too.
+#   result buffer, and result_taken its registered transfer, both in the east column too.
 #   channel: obs_, rb_ and the reset come from a register in the channel north
 #   of the observer or in the port column, up to 60 um along the edge (two
 #   repeaters): 204 ps, budget 450 ps.

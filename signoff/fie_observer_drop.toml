@@ -37,7 +37,7 @@ reason = "scan flops are swapped in after the floorplan, stitched after global p
 
 # Port budgets of the partition, derived in constraints/fie_observer.sdc
 [[timing.port]]
-name = ["strobe_*", "result_ready"]
+name = ["strobe_*", "result_ready", "result_taken"]
 modes = ["func"]
 input_ns = [0.02, 0.35]
 

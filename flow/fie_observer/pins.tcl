@@ -28,7 +28,7 @@ place_edge_pins $register_ports west M6 [expr {$core_y1 - 2.0}] [expr {$middle +
 
 # Result drain on the east edge, across the middle of the result buffer
 # column, on M6 because the column blocks M1 to M4
-set result_ports [concat result_valid [bus_bits result_data 63 0] result_ready]
+set result_ports [concat result_valid [bus_bits result_data 63 0] result_ready result_taken]
 place_edge_pins $result_ports east M6 [expr {$middle + 20.0}] [expr {$middle - 20.0}]
 
 # Fault state from the slices, copy by copy from west to east. Scan input k

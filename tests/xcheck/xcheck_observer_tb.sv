@@ -23,6 +23,7 @@ module xcheck_observer_tb;
   logic [15:0]  obs_dropped = '0;
   logic [31:0]  obs_burst = '0;
   logic         result_ready = 1'b1;
+  logic         result_taken = 1'b0;
   logic         rb_valid = 1'b0;
   logic         rb_we = 1'b0;
   logic [7:0]   rb_addr = '0;
@@ -52,6 +53,7 @@ module xcheck_observer_tb;
     .result_valid  (result_valid),
     .result_data   (result_data),
     .result_ready  (result_ready),
+    .result_taken  (result_taken),
     .rb_valid      (rb_valid),
     .rb_we         (rb_we),
     .rb_addr       (rb_addr),
