@@ -54,8 +54,8 @@ proc observer_pin {register observer} {
 
 # Channel centres from north to south; channel i lies below partition i
 set channel_ys {}
-foreach partition [lrange $partitions 0 end-1] {
-  lappend channel_ys [expr {[[$partition getBBox] yMin] - round($::env(FIE_TOP_CHANNEL) / 2.0 * $dbu)}]
+foreach upper [lrange $partitions 0 end-1] lower [lrange $partitions 1 end] {
+  lappend channel_ys [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2}]
 }
 
 set moved 0

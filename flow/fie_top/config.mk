@@ -39,6 +39,10 @@ export FIE_TOP_COLUMN = 10.0
 export FIE_TOP_NORTH_STRIP = 15.0
 export FIE_TOP_SOUTH_STRIP = 7.0
 export FIE_TOP_CHANNEL = 10.0
+# The channel above the observer is wider, because every obs_ run turns there to its observer pin and
+# those from the east column cross it westward: at 10 um its gcell edges near x = 60 um were 1 to 2
+# tracks short.
+export FIE_TOP_OBSERVER_CHANNEL = 11.8
 export FIE_TOP_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FIE_TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FIE_TOP_FLOW)/post_floorplan.tcl

@@ -35,6 +35,7 @@ set column $::env(FIE_TOP_COLUMN)
 set north_strip $::env(FIE_TOP_NORTH_STRIP)
 set south_strip $::env(FIE_TOP_SOUTH_STRIP)
 set channel $::env(FIE_TOP_CHANNEL)
+set observer_channel $::env(FIE_TOP_OBSERVER_CHANNEL)
 set core_margin $::env(FIE_TOP_CORE_MARGIN)
 
 # Die snapped to whole sites and rows inside the margin
@@ -45,7 +46,7 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set sites [expr {round(($column * 2 + $widest - 2 * $core_margin) / $site_width)}]
-set rows [expr {round(($north_strip + $stack_height + $channel * ([llength $stack] - 1) + $south_strip \
+set rows [expr {round(($north_strip + $stack_height + $channel * ([llength $stack] - 2) + $observer_channel + $south_strip \
   - 2 * $core_margin) / $row_height)}]
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
@@ -58,8 +59,13 @@ set block_x [expr {round(($die_width - $widest) / 2.0 / $x_grid) * $x_grid}]
 set origins {}
 set top_edge [expr {$die_height - $north_strip}]
 foreach inst $stack {
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set y [expr {round(($top_edge - $height) / $y_grid) * $y_grid}]
+  set master [$inst getMaster]
+  set gap 0.0
+  if {[llength $origins]} {
+    set gap [expr {[$master getName] eq "fie_observer" ? $observer_channel : $channel}]
+  }
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set y [expr {round(($top_edge - $gap - $height) / $y_grid) * $y_grid}]
   lappend origins [list $block_x $y]
-  set top_edge [expr {$y - $channel}]
+  set top_edge $y
 }
