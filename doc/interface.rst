@@ -193,17 +193,32 @@ Generation Framework for Fault-Tolerant IoT Sensors", section II.C).
 
 Slot g of the engine, with ``g = 24 * slice + 6 * copy_in_slice + slot``,
 starts from a seed that ``scripts/seeds.py`` computes: the state reached from
-state 1 after an offset near ``(g + 1/2) * (2^31 - 1) / 96`` steps. The half
-spacing keeps every slot away from state 1 and from the states 2^29 and 2^30
-steps on, which hold so few ones that the top byte stays near zero for
-hundreds of thousands of cycles. Each offset is then moved from its nominal
-point by the fewest steps for which
+state 1 after an offset near ``(g + 1/2) * (2^31 - 1) / 96`` steps. The table
+holds seeds for six slots per copy, the most that SLOTS allows, and a build
+with fewer slots uses the first SLOTS seeds of each copy.
 
+A state is sparse when at most 4 of its 31 bits are 1. After a sparse state
+the register stays nearly empty for a long stretch, because each one spreads
+only through the taps, and the top byte is far too often below a small rate.
+State 1 and the states 2^29, 2^30 and 3 * 2^29 steps on are sparse, and the
+half spacing puts each of them about 11.2 million steps from the nearest
+nominal point. Other sparse states lie near offsets of the form m * 2^k, and
+some nominal points fall on them. Slot 1's nominal point is 2^25 - 1 steps
+on, the state 31'h00008081 of three ones, from which a slot at rate 16 fires
+47 times in its first 256 valid segments where 16 are expected.
+
+Each offset is therefore moved from its nominal point by the fewest steps,
+taken in the order +0, +1, -1, +2, -2, and so on, for which
+
+- no sparse state lies within 32,768 steps (4,096 cycles) of the seed on
+  either side, so that the slot neither starts in a sparse state's stretch
+  nor reaches one in its first 4,096 valid segments,
+- over the slot's first 256, first 4,096 and first 65,536 valid segments, its
+  decisions at rates 1 and 16 lie within 4 standard deviations of rate/256,
+  and
 - the top bytes of every pair of slots, in the same cycle and one cycle
   apart, are linearly independent functions of the common state, so that no
-  two slots' firing decisions are correlated in those cycles, and
-- over the slot's first 65,536 valid segments, its decisions at rates 1 and
-  16 lie within 4 standard deviations of rate/256.
+  two slots' firing decisions are correlated in those cycles.
 
 The slice numbers come from the top, so the four placements of the one slice
 layout start from different seeds.

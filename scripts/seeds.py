@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Seeds of the 96 slot LFSRs, written as the package rtl/slice/fie_seed_pkg.sv."""
+"""Seeds of the slot LFSRs, written as the package rtl/slice/fie_seed_pkg.sv."""
 
 import argparse
+import bisect
 import functools
 import pathlib
 import sys
@@ -9,17 +10,32 @@ import sys
 WIDTH = 31
 MASK = (1 << WIDTH) - 1
 PERIOD = MASK
-SLOT_COUNT = 96
-SPACING = PERIOD // SLOT_COUNT
-# Offsets start half a spacing in: state 1 and the states near 2^29 and 2^30
-# steps from it hold few ones, and the top byte then stays near zero for
-# hundreds of thousands of cycles.
-FIRST_OFFSET = SPACING // 2
-EARLY_CYCLES = 1 << 16
-EARLY_RATES = (1, 16)
-EARLY_SPREAD = 4.0
 STEPS_PER_CYCLE = 8
 TOP_LSB = 23
+
+# The table holds six slots per copy, the most that SLOTS allows, so a build
+# with fewer slots uses the first SLOTS seeds of each copy's six.
+SLICES = 4
+COPIES_PER_SLICE = 4
+SLOTS_MAX = 6
+SLOT_COUNT = SLICES * COPIES_PER_SLICE * SLOTS_MAX
+SPACING = PERIOD // SLOT_COUNT
+FIRST_OFFSET = SPACING // 2
+
+# A state with SPARSE_ONES ones or fewer starts a stretch in which the register
+# stays nearly empty, because each one spreads only through the taps, and a
+# slot then fires well above its rate for hundreds of cycles. Such states lie
+# near state 1 and near many offsets of the form m * 2^k, odd multiples of 2^25
+# among them, so every seed keeps CLEARANCE steps from them on both sides: no
+# slot starts in such a stretch or meets one in its first 4,096 cycles.
+SPARSE_ONES = 4
+CLEARANCE = 1 << 15
+SEARCH_REACH = 1 << 18
+
+# early firing
+EARLY_DECISIONS = (256, 4096, 65536)
+EARLY_RATES = (1, 16)
+EARLY_SPREAD = 4.0
 
 REPOSITORY = pathlib.Path(__file__).resolve().parents[1]
 PACKAGE_PATH = REPOSITORY / "rtl" / "slice" / "fie_seed_pkg.sv"
@@ -42,7 +58,7 @@ def top_byte(state):
 
 
 def slot_number(slice_index, copy_in_slice, slot):
-    return 24 * slice_index + 6 * copy_in_slice + slot
+    return (slice_index * COPIES_PER_SLICE + copy_in_slice) * SLOTS_MAX + slot
 
 
 # GF(2) matrices are lists of 31 row masks: bit i of M*s is parity(M[i] & s)
@@ -94,7 +110,6 @@ def power(matrix, exponent):
 
 
 STEP = step_matrix()
-STEP_BACK = power(STEP, PERIOD - 1)
 CYCLE = power(STEP, STEPS_PER_CYCLE)
 
 
@@ -134,56 +149,152 @@ def pair_independent(rows_a, rows_b):
     return True
 
 
-def candidates(nominal):
-    """Offsets around nominal in the order +0, +1, -1, +2, -2, ... with their matrices."""
-    base = power(STEP, nominal % PERIOD)
-    yield nominal % PERIOD, base
-    ahead = base
-    behind = base
-    distance = 1
-    while True:
-        ahead = multiply(STEP, ahead)
-        yield (nominal + distance) % PERIOD, ahead
-        behind = multiply(STEP_BACK, behind)
-        yield (nominal - distance) % PERIOD, behind
-        distance += 1
-
-
 def nominal_offset(slot):
     return FIRST_OFFSET + slot * SPACING
 
 
+# Output stream
+#
+# Bit p of a stream is bit 30 - p of its first state for p below 31, and
+# from there on the bit that the register shifts in at step p - 30. The state
+# after t steps is then bits t to t + 30, its top byte is bits t to t + 7 with
+# bit t as the MSB, and the n-th decision reads the byte at bit 8n.
+
+def stream(state, length):
+    bits = int(format(state, "031b")[::-1], 2)
+    known = WIDTH
+
+    # Bit q is bit q - 31 XOR bit q - 28, and squaring the polynomial gives
+    # the same rule at distances 31 * 2^j and 28 * 2^j, so each pass extends
+    # the stream by 28 * 2^j bits at once.
+    while known < length:
+        scale = 0
+        while WIDTH << (scale + 1) <= known:
+            scale += 1
+        block = 28 << scale
+        new = (bits >> (known - (WIDTH << scale))) ^ (bits >> (known - block))
+        bits |= (new & ((1 << block) - 1)) << known
+        known += block
+    return bits & ((1 << length) - 1)
+
+
+def sparse_steps(bits, states):
+    """Steps t < states after which the state holds SPARSE_ONES ones or fewer."""
+    # Bit-sliced sum of the 31 bits of every state at once
+    total = [0] * WIDTH.bit_length()
+    for position in range(WIDTH):
+        carry = bits >> position
+        for level, value in enumerate(total):
+            total[level] = value ^ carry
+            carry &= value
+
+    above = 0
+    equal = (1 << states) - 1
+    for level in reversed(range(len(total))):
+        if SPARSE_ONES >> level & 1:
+            equal &= total[level]
+        else:
+            above |= equal & total[level]
+            equal &= ~total[level]
+    sparse = ~above & ((1 << states) - 1)
+
+    steps = []
+    while sparse:
+        lowest = sparse & -sparse
+        steps.append(lowest.bit_length() - 1)
+        sparse ^= lowest
+    return steps
+
+
+# Early firing
+
+def reversed_byte(value):
+    return int(format(value, "08b")[::-1], 2)
+
+
+# Stream bytes come out LSB first, so the tables look up the reversed byte.
+FIRES = {rate: bytes(int(reversed_byte(value) < rate) for value in range(256))
+         for rate in EARLY_RATES}
+
+
+def firing_from_stream(bits, first):
+    """Firings at each early rate within each early horizon, reading from stream bit first."""
+    decisions = EARLY_DECISIONS[-1]
+    octets = ((bits >> first) & ((1 << (8 * decisions)) - 1)).to_bytes(decisions, "little")
+    return {(horizon, rate): octets[:horizon].translate(FIRES[rate]).count(1)
+            for horizon in EARLY_DECISIONS for rate in EARLY_RATES}
+
+
+def firing_counts(seed):
+    return firing_from_stream(stream(seed, 8 * EARLY_DECISIONS[-1]), 0)
+
+
+def deviation(count, decisions, rate):
+    probability = rate / 256
+    expected = decisions * probability
+    spread = (decisions * probability * (1 - probability)) ** 0.5
+    return (count - expected) / spread
+
+
+def even(counts):
+    return all(abs(deviation(count, decisions, rate)) <= EARLY_SPREAD
+               for (decisions, rate), count in counts.items())
+
+
 def early_firing_even(seed):
-    """The slot's decisions over its first EARLY_CYCLES cycles lie within EARLY_SPREAD deviations of rate/256."""
-    counts = dict.fromkeys(EARLY_RATES, 0)
-    state = seed
-    for _ in range(EARLY_CYCLES):
-        byte = top_byte(state)
-        for rate in EARLY_RATES:
-            counts[rate] += byte < rate
-        state = advance_cycle(state)
-    for rate, count in counts.items():
-        probability = rate / 256
-        expected = EARLY_CYCLES * probability
-        spread = (EARLY_CYCLES * probability * (1 - probability)) ** 0.5
-        if abs(count - expected) > EARLY_SPREAD * spread:
-            return False
-    return True
+    return even(firing_counts(seed))
 
 
-def choose_offsets(count=SLOT_COUNT):
+# Offset search
+
+class Neighbourhood:
+    """The stream from SEARCH_REACH + CLEARANCE steps before a nominal offset."""
+
+    def __init__(self, nominal):
+        self.origin = SEARCH_REACH + CLEARANCE
+        states = 2 * self.origin + 1
+        length = states + 8 * EARLY_DECISIONS[-1] + WIDTH
+        self.bits = stream(jump(1, nominal - self.origin), length)
+        self.sparse = sparse_steps(self.bits, states)
+
+    def clear(self, shift):
+        position = self.origin + shift
+        nearest = bisect.bisect_left(self.sparse, position - CLEARANCE)
+        return nearest == len(self.sparse) or self.sparse[nearest] > position + CLEARANCE
+
+    def firing(self, shift):
+        return firing_from_stream(self.bits, self.origin + shift)
+
+
+def search_shifts():
+    """Shifts from the nominal offset in the order +0, +1, -1, +2, -2, ..."""
+    yield 0
+    for distance in range(1, SEARCH_REACH + 1):
+        yield distance
+        yield -distance
+
+
+def place(nominal, chosen_rows):
+    around = Neighbourhood(nominal)
+    for shift in search_shifts():
+        if not around.clear(shift) or not even(around.firing(shift)):
+            continue
+        offset = (nominal + shift) % PERIOD
+        rows = decision_rows(power(STEP, offset))
+        if all(pair_independent(rows, other) for other in chosen_rows):
+            return offset, rows
+    raise RuntimeError(f"no seed within {SEARCH_REACH} steps of offset {nominal}")
+
+
+@functools.cache
+def choose_offsets():
     offsets = []
     chosen_rows = []
-    for slot in range(count):
-        for offset, matrix in candidates(nominal_offset(slot)):
-            rows = decision_rows(matrix)
-            if not all(pair_independent(rows, other) for other in chosen_rows):
-                continue
-            if early_firing_even(apply(matrix, 1)):
-                break
+    for slot in range(SLOT_COUNT):
+        offset, rows = place(nominal_offset(slot), chosen_rows)
         offsets.append(offset)
         chosen_rows.append(rows)
-    return offsets
+    return tuple(offsets)
 
 
 def seeds_from_offsets(offsets):

@@ -74,7 +74,70 @@ def test_maximal_length():
     # 2^31 - 1 is prime, so A^(2^31-1) = I with A != I gives the full period
     assert seeds.power(seeds.STEP, seeds.PERIOD) == seeds.identity()
     assert seeds.STEP != seeds.identity()
-    assert seeds.multiply(seeds.STEP, seeds.STEP_BACK) == seeds.identity()
+    assert seeds.multiply(seeds.STEP, seeds.power(seeds.STEP, seeds.PERIOD - 1)) == seeds.identity()
+
+
+# Stream, sparse states and firing counts
+
+@pytest.mark.parametrize("length", [31, 32, 59, 200, 1000, 5000])
+def test_stream_matches_stepping(length):
+    rng = random.Random(length)
+    for _ in range(5):
+        state = rng.randrange(1, 1 << 31)
+        bits = seeds.stream(state, length)
+        assert bits < 1 << length
+        for step in range(length - 30):
+            window = bits >> step & seeds.MASK
+            assert int(format(window, "031b")[::-1], 2) == state, (length, step)
+            state = seeds.step(state)
+
+
+def test_sparse_steps_match_stepping():
+    # The stretch passes 31'h00008081, 2^25 - 1 steps from state 1, at step 5,000.
+    first = seeds.jump(1, (1 << 25) - 1 - 5000)
+    states = 40000
+    found = seeds.sparse_steps(seeds.stream(first, states + 30), states)
+    expected = []
+    state = first
+    for step in range(states):
+        if bin(state).count("1") <= seeds.SPARSE_ONES:
+            expected.append(step)
+        state = seeds.step(state)
+    assert found == expected
+    assert 5000 in found
+
+
+def test_firing_counts_match_stepping():
+    for seed in (seeds.slot_seeds()[7], 0x00008081):
+        counts = dict.fromkeys(seeds.firing_counts(seed), 0)
+        state = seed
+        for decision in range(seeds.EARLY_DECISIONS[-1]):
+            byte = seeds.top_byte(state)
+            for horizon, rate in counts:
+                counts[horizon, rate] += decision < horizon and byte < rate
+            state = seeds.advance_cycle(state)
+        assert counts == seeds.firing_counts(seed)
+
+
+def test_early_check_rejects_sparse_states():
+    for offset in (0, 1 << 29, 1 << 30, 3 << 29):
+        state = seeds.jump(1, offset)
+        assert bin(state).count("1") <= seeds.SPARSE_ONES
+        assert not seeds.early_firing_even(state)
+
+
+def test_early_check_rejects_state_near_2_to_25():
+    # Slot 1's nominal point holds three ones. A slot starting there fires 47
+    # times in its first 256 decisions at rate 16, 8 deviations above 16,
+    # while over 65,536 decisions it stays within 4.
+    assert seeds.jump(1, seeds.nominal_offset(1)) == 0x00008081
+    counts = seeds.firing_counts(0x00008081)
+    assert counts[256, 1] == 9
+    assert counts[256, 16] == 47
+    assert counts[4096, 1] == 25
+    assert counts[4096, 16] == 316
+    assert abs(seeds.deviation(counts[65536, 16], 65536, 16)) < seeds.EARLY_SPREAD
+    assert not seeds.even(counts)
 
 
 # Seeds
@@ -89,10 +152,23 @@ def test_seeds_distinct_and_nonzero():
 def test_offsets_spaced():
     offsets = seeds.choose_offsets()
     for slot, offset in enumerate(offsets):
-        assert abs(offset - seeds.nominal_offset(slot)) <= 32
+        assert abs(offset - seeds.nominal_offset(slot)) <= seeds.SEARCH_REACH
         assert seeds.slot_seeds()[slot] == seeds.jump(1, offset)
-    assert offsets == sorted(offsets)
+    assert list(offsets) == sorted(offsets)
     assert seeds.SPACING == (2**31 - 1) // 96
+
+
+def test_seeds_clear_of_sparse_states():
+    for slot, seed in enumerate(seeds.slot_seeds()):
+        state = seeds.jump(seed, -seeds.CLEARANCE)
+        for step in range(2 * seeds.CLEARANCE + 1):
+            assert bin(state).count("1") > seeds.SPARSE_ONES, (slot, step - seeds.CLEARANCE)
+            state = seeds.step(state)
+
+
+def test_seeds_fire_evenly():
+    for slot, seed in enumerate(seeds.slot_seeds()):
+        assert seeds.early_firing_even(seed), slot
 
 
 def test_offsets_move_least():
@@ -100,23 +176,13 @@ def test_offsets_move_least():
     offsets = seeds.choose_offsets()
     for slot in range(1, len(offsets)):
         nominal = seeds.nominal_offset(slot)
-        shift = offsets[slot] - nominal
-        closer = []
-        for distance in range(abs(shift) + 1):
-            closer += [distance, -distance] if distance else [0]
-        closer = closer[:closer.index(shift)]
-        for candidate in closer:
-            assert not all(independent(nominal + candidate, other)
-                           for other in offsets[:slot]) or not seeds.early_firing_even(
-                               seeds.jump(1, nominal + candidate)), (slot, candidate)
-
-
-def test_early_check_rejects_sparse_states():
-    # State 1 and the state 2^29 steps on hold few ones: their top bytes stay
-    # near zero long enough to fire far above the rate.
-    assert not seeds.early_firing_even(1)
-    assert not seeds.early_firing_even(seeds.jump(1, 1 << 29))
-    assert all(seeds.early_firing_even(seed) for seed in seeds.slot_seeds())
+        around = seeds.Neighbourhood(nominal)
+        for shift in seeds.search_shifts():
+            if (nominal + shift) % seeds.PERIOD == offsets[slot]:
+                break
+            usable = around.clear(shift) and seeds.even(around.firing(shift))
+            assert not usable or not all(independent(nominal + shift, other)
+                                         for other in offsets[:slot]), (slot, shift)
 
 
 def test_pairs_independent():
