@@ -369,8 +369,8 @@ The fabric must keep three distances:
   window, so that every firing of the window is in its records;
 - the next window's first valid segment comes at least 16 + E cycles after
   strobe_sig, where E is the number of queue entries that the refill takes
-  (E = 4 x SLOTS = 24 when every fault has SLOTS entries, so 40 cycles at
-  SLOTS = 6);
+  (E = 4 x SLOTS = 16 when every fault has SLOTS entries, so 32 cycles at
+  SLOTS = 4);
   STATUS.WINDOW_READY shows that every slice has finished its refill;
 - consecutive strobe_sig cycles are at least 24 cycles apart. A window that
   closes earlier than that may find the records of the previous one still
@@ -641,7 +641,7 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
    * - 0x03
      - SLOT_COUNT
      - RO
-     - bits 2:0: SLOTS.
+     - bits 2:0: SLOTS, the number of override slots per copy, which is 4.
 
 Observer, 0x2000 to 0x20FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

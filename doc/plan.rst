@@ -53,7 +53,8 @@ and on the partitions' outputs into the top's registers; 4,884 are taps;
 2,814 buffer the ports, and 1,224 repeat the ``obs_`` runs in the channels
 (``runs/top-cells.rst``).
 
-The size parameter ``SLOTS`` (override slots per copy) is accepted from 2 to 6.
+The size parameter ``SLOTS`` (override slots per copy) is 4, as planned, and
+the slice's elaboration check accepts 2 to 6.
 
 Clocks, modes and resets
 ------------------------

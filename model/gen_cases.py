@@ -14,7 +14,7 @@ sys.path.insert(0, str(REPOSITORY))
 from model import fie_model as fm  # noqa: E402
 
 CASES = REPOSITORY / "tests" / "cases" / "model"
-SLOT_COUNT = 6
+SLOT_COUNT = 4
 
 OP_LOAD = 0
 OP_COMMIT = 1

@@ -4,7 +4,7 @@
 // load path, and after every window end the refill arbiter moves its entries
 // into the slots. The copies' fault state goes to the observer on obs_.
 module fie_slice #(
-  parameter int SLOTS = 6
+  parameter int SLOTS = 4
 ) (
   input  logic         clk_emu,
   input  logic         rst_emu_n,
