@@ -68,8 +68,7 @@ takes the burst field out of the model's record and the field test fails.
        window and gets a second record.
      - high
      - Entries beyond SLOTS are dropped, counted in DROP_COUNT and flagged in
-       the record; one record per fault. Choosing SLOTS from the first
-       synthesis stays: every slot is a working override slot.
+       the record; one record per fault. SLOTS is 4, as planned.
      - ``faults`` (one record, dropped flag, DROP_COUNT)
    * - R7
      - Registers behind a clock gate whose enable is 0 in reset never take
