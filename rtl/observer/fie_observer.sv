@@ -121,12 +121,11 @@ module fie_observer (
     alarm_mismatch <= alarm_difference;
   end
 
-  // The fault state is taken from the same input cycle as the signature word, and the compare state
-  // one cycle later, when the signature word has passed the compare stage.
+  // The compare state is taken when the signature word has passed the compare stage. The writer takes
+  // the fault state some cycles later, when win_end retires the copies at the slices.
   logic fault_capture;
   logic window_end;
 
-  assign fault_capture = strobe_valid_q & strobe_sig_q;
   assign window_end = compare_valid & compare_sig;
 
   // Copy lanes
@@ -187,8 +186,8 @@ module fie_observer (
     .clk_emu                 (clk_emu),
     .reset                   (reset),
     .scan_en                 (scan_en),
-    .fault_capture           (fault_capture),
     .window_end              (window_end),
+    .fault_capture           (fault_capture),
     .snapshot_loaded         (snapshot_loaded),
     .snapshot_fault_id       (snapshot_fault_id),
     .snapshot_fired          (snapshot_fired),

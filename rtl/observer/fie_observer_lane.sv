@@ -4,7 +4,7 @@ module fie_observer_lane (
   input  logic        reset,
   input  logic        scan_en,
 
-  // Fault state, taken with the signature word at the input registers
+  // Fault state, taken in the cycle in which the slices retire the copies
   input  logic        fault_capture,
   input  logic [11:0] fault_id,
   input  logic        fault_loaded,

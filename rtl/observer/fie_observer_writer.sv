@@ -6,8 +6,8 @@ module fie_observer_writer (
   input  logic              clk_emu,
   input  logic              reset,
   input  logic              scan_en,
-  input  logic              fault_capture,
   input  logic              window_end,
+  output logic              fault_capture,
 
   // Snapshots of the 16 copies
   input  logic [15:0]       snapshot_loaded,
@@ -33,6 +33,9 @@ module fie_observer_writer (
 
   localparam int COPIES = 16;
 
+  logic [3:0]  window_delay;
+  logic        fault_ready;
+  logic        superseded;
   logic [15:0] pending;
   logic [2:0]  group_busy;
   logic [3:0]  group_first;
@@ -59,11 +62,28 @@ module fie_observer_writer (
     end
   end
 
+  // Fault state timing
+  // win_end retires the copies at the slices 4 cycles after strobe_sig at the pins, one cycle after the
+  // window end reaches this stage, and obs_ of that cycle reach the lanes 2 cycles later. The fault
+  // state is captured then, so the delay must follow any change of the top's win_end or obs_ pipeline.
+  // A window end within those cycles supersedes the window before it.
+  always_ff @(posedge clk_emu) begin
+    if (reset) begin
+      window_delay <= '0;
+    end else begin
+      window_delay <= {window_delay[2:0], window_end};
+    end
+  end
+
+  assign fault_capture = window_delay[2];
+  assign fault_ready = window_delay[3];
+  assign superseded = window_end | (|window_delay[2:0]);
+
   // Pending mask
   always_ff @(posedge clk_emu) begin
-    if (reset || fault_capture) begin
+    if (reset || window_end) begin
       pending <= '0;
-    end else if (window_end) begin
+    end else if (fault_ready && !superseded) begin
       pending <= snapshot_loaded;
     end else begin
       pending <= pending & ~pick;
@@ -74,17 +94,17 @@ module fie_observer_writer (
     if (reset) begin
       overrun <= 1'b0;
     end else begin
-      overrun <= fault_capture & ((|pending) | (window_end & (|snapshot_loaded)));
+      overrun <= (window_end & (|pending)) | (fault_ready & superseded & (|snapshot_loaded));
     end
   end
 
-  // The pick is dropped in the cycle that a new window's fault state is captured, because the select
-  // stage would read the new snapshot one cycle later.
+  // The pick is dropped in the cycle of a window end, because the select stage would read the new
+  // compare snapshot one cycle later.
   always_ff @(posedge clk_emu) begin
     if (reset) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= (|pending) & !fault_capture;
+      pick_valid <= (|pending) & !window_end;
     end
   end
 

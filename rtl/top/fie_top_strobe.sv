@@ -79,7 +79,8 @@ module fie_top_strobe (
 
   // window end
   // START arrives from the register port at the north edge, so it takes a channel register before it
-  // joins the strobe side.
+  // joins the strobe side. The observer takes the copies' fault state in the cycle in which this pulse
+  // retires them at the slices, so a change of its depth must be matched in the observer's writer.
   logic start_channel;
   logic win_end_source;
 
