@@ -71,6 +71,9 @@ module fie_slice #(
   logic               entry_open;
   logic [7:0]         entry_rate;
   logic               running;
+  logic [3:0]         loading_copy;
+  logic [3:0]         loading_next;
+  logic [3:0]         holding;
   logic [15:0]        drop_count;
 
   logic               inject_enable;
@@ -97,6 +100,8 @@ module fie_slice #(
       .seg_out_data  (seg_out_data[64 * copy +: 64]),
       .inject_enable (inject_enable),
       .retire        (retire),
+      .loading       (loading_copy[copy]),
+      .loading_next  (loading_next[copy]),
       .load          (load[SLOTS * copy +: SLOTS]),
       .entry_segment (entry_segment),
       .entry_bit     (entry_bit),
@@ -109,6 +114,7 @@ module fie_slice #(
       .fault_id      (fault_id),
       .load_late     (load_late),
       .drop          (drop[copy]),
+      .holding       (holding[copy]),
       .obs_id        (obs_id[12 * copy +: 12]),
       .obs_loaded    (obs_loaded[copy]),
       .obs_fired     (obs_fired[copy]),
@@ -172,6 +178,8 @@ module fie_slice #(
     .entry_open     (entry_open),
     .entry_rate     (entry_rate),
     .running        (running),
+    .loading_copy   (loading_copy),
+    .loading_next   (loading_next),
     .drop_count     (drop_count)
   );
 
@@ -192,7 +200,7 @@ module fie_slice #(
     .fill_open     (ql_ready),
     .committed     (committed),
     .running       (running),
-    .copy_loaded   (obs_loaded),
+    .copy_loaded   (holding),
     .drop_count    (drop_count),
     .inject_enable (inject_enable)
   );

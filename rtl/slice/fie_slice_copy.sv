@@ -21,6 +21,8 @@ module fie_slice_copy #(
   input  logic             inject_enable,
 
   input  logic             retire,
+  input  logic             loading,
+  input  logic             loading_next,
   input  logic [SLOTS-1:0] load,
   input  logic [9:0]       entry_segment,
   input  logic [5:0]       entry_bit,
@@ -35,6 +37,7 @@ module fie_slice_copy #(
   input  logic             load_late,
   input  logic             drop,
 
+  output logic             holding,
   output logic [11:0]      obs_id,
   output logic             obs_loaded,
   output logic             obs_fired,
@@ -78,6 +81,9 @@ module fie_slice_copy #(
   logic             stage6_clk;
   logic [63:0]      stage6_data;
 
+  logic             slot_retire;
+  logic             holding_next;
+
   logic             fire_now;
   logic             first_fire;
   logic             state_clk;
@@ -112,7 +118,7 @@ module fie_slice_copy #(
       .scan_en       (scan_en),
       .slice_id      (slice_id),
       .load          (load[slot]),
-      .retire        (retire),
+      .retire        (slot_retire),
       .entry_segment (entry_segment),
       .entry_bit     (entry_bit),
       .entry_model   (entry_model),
@@ -228,14 +234,31 @@ module fie_slice_copy #(
     end
   end
 
+  // A copy that a running refill is still loading keeps its fault at a window
+  // end, but obs_loaded stays 0 until the refill has moved on, so that the
+  // observer records the fault only at the end of the window that it runs in.
+  assign slot_retire = retire && !loading;
+  assign holding = obs_loaded || loading;
+  assign holding_next = start_fault || (holding && !slot_retire);
+
   always_ff @(posedge clk_emu) begin
-    if (!reset_n || retire) begin
-      obs_loaded  <= 1'b0;
+    if (!reset_n) begin
+      obs_loaded <= 1'b0;
+    end else begin
+      obs_loaded <= holding_next && !loading_next;
+    end
+  end
+
+  // Fault flags, of which a kept fault keeps only dropped
+  always_ff @(posedge clk_emu) begin
+    if (!reset_n || slot_retire) begin
       obs_fired   <= 1'b0;
       obs_late    <= 1'b0;
       obs_dropped <= 1'b0;
+    end else if (retire) begin
+      obs_fired <= 1'b0;
+      obs_late  <= 1'b0;
     end else if (start_fault) begin
-      obs_loaded  <= 1'b1;
       obs_fired   <= 1'b0;
       obs_late    <= load_late;
       obs_dropped <= 1'b0;

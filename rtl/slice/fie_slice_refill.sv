@@ -1,10 +1,11 @@
 // Refill arbiter: hands the queue's entries to the slots after a window end.
-// win_end retires every slot and starts a refill, which takes one entry per
+// win_end retires the copies and starts a refill, which takes one entry per
 // cycle from the prefetch buffer. An entry that continues the fault being
 // loaded goes to the next free slot of the pointer's copy, or is dropped once
 // that copy is full, and any other entry starts a fault in the next idle copy
 // after the round-robin pointer. The refill ends at a new fault with no idle
-// copy left, or when the queue is empty.
+// copy left, or when the queue is empty. A win_end that meets a running refill
+// leaves the copy being loaded as it is, and the new refill carries on with it.
 module fie_slice_refill #(
   parameter int SLOTS = 4
 ) (
@@ -43,6 +44,8 @@ module fie_slice_refill #(
   output logic [7:0]           entry_rate,
 
   output logic                 running,
+  output logic [3:0]           loading_copy,
+  output logic [3:0]           loading_next,
   output logic [15:0]          drop_count
 );
 
@@ -126,27 +129,43 @@ module fie_slice_refill #(
   assign dropping = take_continue && filled[SLOTS];
   assign drop = dropping ? pointer : 4'b0;
 
+  // Copy being loaded, while the refill runs. A window end keeps it, so that
+  // its fault is neither cut in two nor recorded before it has run.
+  always_comb begin
+    if (!reset_n || stop) begin
+      loading_next = '0;
+    end else if (take_new) begin
+      loading_next = grant;
+    end else begin
+      loading_next = loading_copy;
+    end
+  end
+
+  // loading is a register of its own, so that the take path does not pass
+  // through the OR of loading_copy
+  always_ff @(posedge clk_emu) begin
+    loading_copy <= loading_next;
+    loading      <= |loading_next;
+  end
+
   // Arbiter state
   always_ff @(posedge clk_emu) begin
     if (!reset_n) begin
       running   <= 1'b0;
       win_ready <= 1'b1;
-      loading   <= 1'b0;
       pointer   <= 4'b1000;
       busy      <= '0;
       filled    <= SLOTS'(1);
     end else if (window_end) begin
       running   <= 1'b1;
       win_ready <= 1'b0;
-      loading   <= 1'b0;
-      busy      <= '0;
+      busy      <= loading_copy;
     end else begin
       if (stop) begin
         running   <= 1'b0;
         win_ready <= 1'b1;
       end
       if (take_new) begin
-        loading <= 1'b1;
         pointer <= grant;
         busy    <= busy | grant;
         filled  <= SLOTS'(1);
