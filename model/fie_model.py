@@ -4,6 +4,7 @@ import collections
 import dataclasses
 import pathlib
 import sys
+from copy import deepcopy
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "scripts"))
 import seeds  # noqa: E402
@@ -24,6 +25,9 @@ ENGINE_ID = 0x52460001
 SIG_AFTER_SEGMENT = 8
 SEGMENT_AFTER_SIG = 16
 SIG_SPACING = 24
+
+# a window end reaches the refill this many cycles after strobe_sig
+WINDOW_END_DELAY = 4
 
 STUCK_AT_0 = 0
 STUCK_AT_1 = 1
@@ -253,6 +257,12 @@ class Slice:
         self.inject_enable = True
         self.drop_count = 0
 
+        # refill
+        self.refilling = False
+        self.loading = False
+        self.previous_id = None
+        self.refill_taken = 0
+
         # fault queue
         self.drain = collections.deque()
         self.committed = None
@@ -296,40 +306,74 @@ class Slice:
 
     # Refill
 
-    def refill(self, seen_step):
-        """Retire every slot and reload from the queue; returns the entries taken."""
+    @property
+    def kept(self):
+        """The copy that a running refill is loading, which a window end leaves as it is."""
+        if self.refilling and self.loading:
+            return self.copies[self.pointer]
+        return None
+
+    def begin_refill(self):
+        """Retire every copy but the kept one, which starts the next window afresh."""
+        kept = self.kept
         for copy in self.copies:
-            copy.retire()
-
-        taken = 0
-        current = None
-        previous_id = None
-        while True:
-            self.settle()
-            if not self.drain:
-                break
-            entry = self.drain[0]
-
-            if current is not None and entry.fault_id == previous_id:
-                if current.filled < self.slot_count:
-                    self.load_slot(current, entry, seen_step)
-                else:
-                    current.dropped = True
-                    self.drop_count = (self.drop_count + 1) & 0xFFFF
+            if copy is kept:
+                copy.fired = False
+                copy.fire_step = None
+                copy.late = False
             else:
-                idle = self.next_idle_copy()
-                if idle is None:
-                    break
-                self.pointer = idle
-                current = self.copies[idle]
-                current.fault_id = entry.fault_id
-                self.load_slot(current, entry, seen_step)
+                copy.retire()
+        self.refilling = True
+        self.loading = kept is not None
+        self.refill_taken = 0
 
-            self.drain.popleft()
-            previous_id = entry.fault_id
-            taken += 1
+    def refill_step(self, seen_step):
+        """One cycle of a running refill: take the next entry, or end the refill."""
+        if not self.refilling:
+            return
         self.settle()
-        return taken
+        if not self.drain:
+            self.end_refill()
+            return
+        entry = self.drain[0]
+
+        current = self.copies[self.pointer]
+        if self.loading and entry.fault_id == self.previous_id:
+            if current.filled < self.slot_count:
+                self.load_slot(current, entry, seen_step)
+            else:
+                current.dropped = True
+                self.drop_count = (self.drop_count + 1) & 0xFFFF
+        else:
+            idle = self.next_idle_copy()
+            if idle is None:
+                self.end_refill()
+                return
+            self.pointer = idle
+            current = self.copies[idle]
+            current.fault_id = entry.fault_id
+            self.load_slot(current, entry, seen_step)
+            self.loading = True
+
+        self.drain.popleft()
+        self.previous_id = entry.fault_id
+        self.refill_taken += 1
+
+    def end_refill(self):
+        self.refilling = False
+        self.loading = False
+        self.settle()
+
+    def finish_refill(self, seen_step):
+        """Run the refill to its end; returns the entries that it took."""
+        while self.refilling:
+            self.refill_step(seen_step)
+        return self.refill_taken
+
+    def refill(self, seen_step):
+        """A whole refill at once; returns the entries taken."""
+        self.begin_refill()
+        return self.finish_refill(seen_step)
 
     def next_idle_copy(self):
         for offset in range(1, COPIES_PER_SLICE + 1):
@@ -392,11 +436,11 @@ class Observer:
                 self.first_alarm[copy] = self.step
         self.step = (self.step + 1) & 0xFFFF
 
-    def close(self, golden, words, copies):
-        """Classify every loaded copy at strobe_sig; returns its records in copy order."""
+    def close(self, golden, words, copies, kept=()):
+        """Classify every loaded copy but the kept ones; returns the records in copy order."""
         records = []
         for number, (word, copy) in enumerate(zip(words, copies)):
-            if not copy.loaded:
+            if not copy.loaded or copy in kept:
                 continue
             alarm = self.first_alarm[number] is not None
             functional = self.functional[number]
@@ -492,6 +536,7 @@ class Engine:
         self.last_sig_cycle = None
         self.segment_ready_cycle = 0
         self.last_refill_entries = 0
+        self.refill_cycle = None
 
         self.writing = collections.deque()
         self.written = []
@@ -509,9 +554,24 @@ class Engine:
         self.slices[self.load_select].load(entry)
 
     def refill(self):
+        """A refill of every slice at once, as START gives it."""
         taken = [piece.refill(self.seen_step) for piece in self.slices]
         self.last_refill_entries = max(taken)
+        self.refill_cycle = None
         return taken
+
+    def run_refills(self, last_cycle):
+        """The refill steps of every cycle up to last_cycle, one entry per slice and cycle."""
+        while self.refill_cycle is not None and self.refill_cycle <= last_cycle:
+            for piece in self.slices:
+                piece.refill_step(self.seen_step)
+            taken = max(piece.refill_taken for piece in self.slices)
+            self.last_refill_entries = max(self.last_refill_entries, taken)
+            self.segment_ready_cycle = max(self.segment_ready_cycle,
+                                           self.last_sig_cycle + SEGMENT_AFTER_SIG + taken)
+            self.refill_cycle += 1
+            if not any(piece.refilling for piece in self.slices):
+                self.refill_cycle = None
 
     def write_register(self, address, data):
         if address == LOAD_SELECT:
@@ -575,6 +635,7 @@ class Engine:
         """One clk_emu cycle; returns the 16 output words of a valid segment, else None."""
         now = self.cycle_count
         output = None
+        self.run_refills(now)
 
         if seg_valid:
             if now < self.segment_ready_cycle:
@@ -619,9 +680,17 @@ class Engine:
             raise ProtocolError(f"cycle {now}: strobe_sig {now - self.last_sig_cycle} "
                                 "cycles after the previous one")
 
-        self.writing.extend(self.observer.close(golden, words, self.copies))
+        # The records show the copies as the window end finds them at the slices,
+        # after the refill steps of the cycles before it.
+        self.run_refills(now + WINDOW_END_DELAY - 1)
+        kept = [piece.kept for piece in self.slices]
+        self.writing.extend(self.observer.close(golden, words, self.copies, kept))
         self.seen_step = None
-        self.refill()
+
+        for piece in self.slices:
+            piece.begin_refill()
+        self.refill_cycle = now + WINDOW_END_DELAY + 1
+        self.last_refill_entries = max(deepcopy(piece).finish_refill(None) for piece in self.slices)
         self.segment_ready_cycle = now + SEGMENT_AFTER_SIG + self.last_refill_entries
         self.last_sig_cycle = now
         self.last_segment_cycle = None
