@@ -761,7 +761,8 @@ A host tells the revisions apart by writing BURST and reading it back,
 because ID is the same in both. Burst flips are selected per slice. A copy
 takes its slice's BURST at the moment its fault's first entry is loaded into
 a slot, so BURST must be written before the refill that loads the faults,
-which is the one that START or the previous window's strobe_sig begins. A
+which is the one that START or the previous window's strobe_sig begins, or
+the one before it for a fault that a window end finds still being loaded. A
 fault loaded while the write is in progress may take either width. For
 example, a write of 0x21 to 0x1201 enables injection in slice 2 with 3-bit
 bursts, and reads back 0x21 in the drop and 0x01 in the base. A write to

@@ -290,10 +290,12 @@ Refill
 ~~~~~~
 
 Slots are loaded only in a refill. A refill starts when a window ends (see
-`Windows`_), and when the host writes START. At the start of a refill every
-slot of the slice retires and every copy is idle. The refill then takes one
-entry per cycle from the drain bank, switching to a committed bank when the
-drain bank is empty:
+`Windows`_), and when the host writes START. The window end reaches the slices
+4 cycles after strobe_sig, and the refill takes its first entry in the cycle
+after that. At the start of a refill every slot of the slice retires and every
+copy is idle, but for the case below. The refill then takes one entry per
+cycle from the drain bank, switching to a committed bank when the drain bank
+is empty:
 
 - An entry that continues the fault being loaded (same fault id as the entry
   before it) goes to the next free slot of that copy. Once that copy's SLOTS
@@ -306,6 +308,17 @@ drain bank is empty:
 - The refill ends when it meets a new fault and no copy is idle, or when the
   queue is empty. That fault waits for the next refill. Entries committed
   after the refill has ended also wait.
+
+A window end or START that reaches a slice while its refill still runs
+retires every copy except the one that the refill is loading. That copy keeps
+its fault and the slots it has filled, the new refill goes on loading the
+fault's remaining entries into it, and the fault runs in the next window and
+gives its one record at that window's end. Its fired and late flags start
+again from 0. A refill that starts at strobe_sig T and takes E entries still
+runs when the window end of a strobe_sig up to T + E + 1 reaches the slice.
+For example, if that refill starts with a fault of 30 entries, a strobe_sig
+at T + 24 finds it still loading that fault. This can happen only in a
+window without segments, because of the 16 + E gap.
 
 A slot loaded while its slice has already seen a valid segment with a step at
 or beyond the slot's start, since the window end or START that began the
@@ -391,8 +404,10 @@ differs when any of the 32 bits differ. A copy's fault is then classified:
 
 A record is written for every copy that held a fault in the window, in
 ascending copy order, one per cycle. Copies without a fault give no record.
-The engine takes the copies' fault state in the strobe_sig cycle, so the
-refill that follows cannot change the records.
+The engine takes the copies' fault state when the window end reaches the
+slices, so every fault loaded by then is in the records, and the refill that
+the window end starts cannot change them. A copy that a running refill is
+still loading gives no record at that window end (see `Refill`_).
 
 Result record
 ~~~~~~~~~~~~~
@@ -472,7 +487,10 @@ Result drain
 A record transfers at a rising clk_emu edge where result_valid and
 result_ready are both 1. Once result_valid is 1 it stays 1, with result_data
 unchanged, until the record transfers. Records leave in the order in which
-they were written.
+they were written. While the drain side is idle and result_ready is 1, the
+first record of a window with R records is offered 18 + R cycles after its
+strobe_sig, because the buffers swap once the window's records are written,
+and the others follow one per cycle.
 
 The observer writes records into the active one of two result buffers of 256
 records. The buffers swap when the drain side has emptied the other buffer and
@@ -587,8 +605,9 @@ Top, 0x0000 to 0x00FF
      - START
      - WO
      - Any write starts a refill in every slice. Every slot retires without a
-       record, so START is for the first window of a campaign, written while
-       no window runs.
+       record, but those of a copy that a running refill is loading (see
+       `Refill`_), so START is for the first window of a campaign, written
+       while no window runs.
    * - 0x0006
      - STEP
      - RO
@@ -680,4 +699,5 @@ Where requests meet
   segments within 8 cycles of its reg_ack may see either setting. A new
   BURST is taken by faults whose first entry is loaded after its reg_ack; a
   fault loaded while the write is in progress may take either width.
-- START during a window retires every slot of every slice without records.
+- START during a window retires every slot of every slice without records,
+  but those of a copy that a running refill is loading.

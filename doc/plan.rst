@@ -125,16 +125,18 @@ fie_slice
      - The slice has an open fill bank.
    * - win_end
      - in
-     - One-cycle pulse: retire every slot and start a refill.
+     - One-cycle pulse: retire the copies and start a refill. A copy that a
+       running refill is loading keeps its fault.
    * - win_ready
      - out
      - No refill is running.
    * - obs_id[47:0], obs_loaded[3:0], obs_fired[3:0], obs_fire_step[63:0],
        obs_late[3:0], obs_dropped[3:0], obs_burst[7:0]
      - out
-     - Per copy c of the slice: fault id (12 bits at 12c), fault loaded,
-       fired, first-firing step (16 bits at 16c), late, dropped, burst width
-       (2 bits at 2c, 0 in the base revision).
+     - Per copy c of the slice: fault id (12 bits at 12c), fault loaded
+       (0 while a running refill is still loading it), fired, first-firing
+       step (16 bits at 16c), late, dropped, burst width (2 bits at 2c, 0 in
+       the base revision).
    * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0]
      - in
      - Register bus request, a one-cycle pulse.
@@ -195,10 +197,14 @@ fie_observer
      - in/out
      - Scan; scan_out tied low in the RTL.
 
-The ``obs_`` inputs seen by the observer's snapshot must include every firing of
-segments that entered the top at least 8 cycles before strobe_sig, and must not
-yet show the refill that the same strobe_sig starts. The top's pipeline depths
-for win_end and ``obs_`` are chosen to keep both.
+The observer takes the compare state when the signature word has passed its
+compare stage, and the fault state 3 cycles later, from ``obs_`` as they stood
+at the slices in the cycle in which win_end retires the copies (4 cycles after
+strobe_sig at the top's pins). That snapshot holds every firing of segments
+that entered the top at least 8 cycles before strobe_sig and every fault loaded
+before the retire, and none of the refill that the window end starts. The
+writer's delay follows the top's pipeline depths for win_end and ``obs_``, so
+it must change with them.
 
 Register bus
 ~~~~~~~~~~~~
