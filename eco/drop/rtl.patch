@@ -1,5 +1,5 @@
 diff --git a/rtl/observer/fie_observer.sv b/rtl/observer/fie_observer.sv
-index 30ddd38..2127870 100644
+index 0c3c745..3c61798 100644
 --- a/rtl/observer/fie_observer.sv
 +++ b/rtl/observer/fie_observer.sv
 @@ -1,7 +1,8 @@
@@ -12,7 +12,7 @@ index 30ddd38..2127870 100644
  module fie_observer (
    input  logic         clk_emu,
    input  logic         rst_emu_n,
-@@ -213,6 +214,8 @@ module fie_observer (
+@@ -212,6 +213,8 @@ module fie_observer (
    logic [3:0]        hist_shift;
    logic [3:0][31:0]  class_count;
    logic [3:0]        class_carry;
@@ -21,7 +21,7 @@ index 30ddd38..2127870 100644
    logic [31:0][31:0] histogram_count;
    logic [31:0]       histogram_carry;
  
-@@ -224,10 +227,13 @@ module fie_observer (
+@@ -223,10 +226,13 @@ module fie_observer (
      .hist_shift           (hist_shift),
      .record_valid         (record_valid),
      .record_class         (record[47:46]),
@@ -35,7 +35,7 @@ index 30ddd38..2127870 100644
      .histogram_count      (histogram_count),
      .histogram_carry      (histogram_carry)
    );
-@@ -271,6 +277,8 @@ module fie_observer (
+@@ -270,6 +276,8 @@ module fie_observer (
      .drain_remaining (drain_remaining),
      .class_count     (class_count),
      .class_carry     (class_carry),
@@ -186,10 +186,10 @@ index a7b46f3..4fa31b4 100644
      fie_observer_counter u_counter (
        .clk_emu       (clk_emu),
 diff --git a/rtl/slice/fie_slice.sv b/rtl/slice/fie_slice.sv
-index 874598a..8662c16 100644
+index cbb15be..ffe657b 100644
 --- a/rtl/slice/fie_slice.sv
 +++ b/rtl/slice/fie_slice.sv
-@@ -74,6 +74,7 @@ module fie_slice #(
+@@ -77,6 +77,7 @@ module fie_slice #(
    logic [15:0]        drop_count;
  
    logic               inject_enable;
@@ -197,17 +197,17 @@ index 874598a..8662c16 100644
  
    // Control reset
    always_ff @(posedge clk_emu) begin
-@@ -96,6 +97,7 @@ module fie_slice #(
+@@ -99,6 +100,7 @@ module fie_slice #(
        .seg_in_valid  (seg_in_valid),
        .seg_out_data  (seg_out_data[64 * copy +: 64]),
        .inject_enable (inject_enable),
 +      .burst         (burst),
        .retire        (retire),
-       .load          (load[SLOTS * copy +: SLOTS]),
-       .entry_segment (entry_segment),
-@@ -194,7 +196,8 @@ module fie_slice #(
+       .loading       (loading_copy[copy]),
+       .loading_next  (loading_next[copy]),
+@@ -202,7 +204,8 @@ module fie_slice #(
      .running       (running),
-     .copy_loaded   (obs_loaded),
+     .copy_loaded   (holding),
      .drop_count    (drop_count),
 -    .inject_enable (inject_enable)
 +    .inject_enable (inject_enable),
@@ -216,7 +216,7 @@ index 874598a..8662c16 100644
  
    assign scan_out = '0;
 diff --git a/rtl/slice/fie_slice_copy.sv b/rtl/slice/fie_slice_copy.sv
-index e081522..f341ce7 100644
+index dd1bb45..4ab8ee9 100644
 --- a/rtl/slice/fie_slice_copy.sv
 +++ b/rtl/slice/fie_slice_copy.sv
 @@ -19,6 +19,7 @@ module fie_slice_copy #(
@@ -226,8 +226,8 @@ index e081522..f341ce7 100644
 +  input  logic [1:0]       burst,
  
    input  logic             retire,
-   input  logic [SLOTS-1:0] load,
-@@ -58,7 +59,8 @@ module fie_slice_copy #(
+   input  logic             loading,
+@@ -61,7 +62,8 @@ module fie_slice_copy #(
    logic [SLOTS-1:0] act_force;
    logic [SLOTS-1:0] act_value;
    logic [SLOTS-1:0] act_flip;
@@ -237,7 +237,7 @@ index e081522..f341ce7 100644
  
    logic [63:0]      force_enable;
    logic [63:0]      force_value;
-@@ -81,6 +83,7 @@ module fie_slice_copy #(
+@@ -87,6 +89,7 @@ module fie_slice_copy #(
    logic             fire_now;
    logic             first_fire;
    logic             state_clk;
@@ -245,7 +245,7 @@ index e081522..f341ce7 100644
  
    // Band reset and stage 2 input registers. Stage 2 runs on the free clock,
    // because the only valid ahead of it is the seg_in_valid pin, and a pin must
-@@ -101,6 +104,9 @@ module fie_slice_copy #(
+@@ -107,6 +110,9 @@ module fie_slice_copy #(
      .gated_clk   (stage3_clk)
    );
  
@@ -255,7 +255,7 @@ index e081522..f341ce7 100644
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
      fie_slice_slot #(
        .COPY (COPY),
-@@ -120,6 +126,7 @@ module fie_slice_copy #(
+@@ -126,6 +132,7 @@ module fie_slice_copy #(
        .entry_end     (entry_end),
        .entry_open    (entry_open),
        .entry_rate    (entry_rate),
@@ -263,7 +263,7 @@ index e081522..f341ce7 100644
        .inject_enable (inject_enable),
        .segment_valid (stage2_valid),
        .segment_index (stage2_index),
-@@ -127,7 +134,8 @@ module fie_slice_copy #(
+@@ -133,7 +140,8 @@ module fie_slice_copy #(
        .act_force     (act_force[slot]),
        .act_value     (act_value[slot]),
        .act_flip      (act_flip[slot]),
@@ -273,7 +273,7 @@ index e081522..f341ce7 100644
      );
    end
  
-@@ -146,11 +154,20 @@ module fie_slice_copy #(
+@@ -152,11 +160,20 @@ module fie_slice_copy #(
      force_value = '0;
      flip = '0;
      for (int slot = 0; slot < SLOTS; slot++) begin
@@ -299,7 +299,7 @@ index e081522..f341ce7 100644
          end
        end
      end
-@@ -220,9 +237,11 @@ module fie_slice_copy #(
+@@ -226,9 +243,11 @@ module fie_slice_copy #(
      if (!reset_n) begin
        obs_id        <= '0;
        obs_fire_step <= '0;
@@ -311,7 +311,7 @@ index e081522..f341ce7 100644
      end else begin
        obs_fire_step <= stage3_step;
      end
-@@ -252,11 +271,14 @@ module fie_slice_copy #(
+@@ -275,11 +294,14 @@ module fie_slice_copy #(
      end
    end
  
@@ -320,7 +320,7 @@ index e081522..f341ce7 100644
 +  // Burst width, reported once a flip entry of the fault is in a slot
    always_ff @(posedge clk_emu) begin
 -    if (!reset_n || start_fault) begin
-+    if (!reset_n || retire) begin
++    if (!reset_n || slot_retire) begin
        obs_burst <= 2'b00;
 +    end else if (start_fault) begin
 +      obs_burst <= entry_model[1] ? burst : 2'b00;
