@@ -27,8 +27,10 @@ takes the burst field out of the model's record and the field test fails.
        so new ``obs_`` values reach the observer by T+6 while records are written
        from T+2 to T+17. Half the records would carry the next fault's id.
      - high
-     - The observer snapshots every copy's ``obs_`` fields and compare state in
-       the strobe_sig cycle and writes records from the snapshot. A window
+     - The observer snapshots every copy's compare state in the strobe_sig
+       cycle and its ``obs_`` fields in the cycle in which win_end retires the
+       copies, before the refill can change them, and writes records from the
+       snapshot. A window
        that closes before the previous records are written sets OVERRUN.
      - ``workload``, ``model_campaign`` (every record's fault id);
        ``windows`` (a window cut off by an overrun)

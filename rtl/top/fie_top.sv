@@ -228,10 +228,9 @@ module fie_top (
   );
 
   // obs_ channel registers
-  // The observer sees obs_ one cycle after the slices drive them and strobe_sig one cycle after the pins,
-  // so its snapshot holds obs_ as they stood at the slices in the strobe_sig cycle. That leaves a slice
-  // 7 cycles from a segment at its pins to the firing on obs_, while the refill that win_end starts
-  // 3 cycles after strobe_sig cannot show yet.
+  // The observer sees obs_ one cycle after the slices drive them, and takes its fault snapshot from them
+  // as they stood in the cycle in which win_end retires the copies, 4 cycles after strobe_sig at the pins.
+  // The observer's writer counts on this depth.
   logic [3:0][47:0] slice_obs_id;
   logic [3:0][3:0]  slice_obs_loaded;
   logic [3:0][3:0]  slice_obs_fired;
