@@ -5,16 +5,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../partition.mk
 
 # Outline, 1.6:1 with the long side north to south, sized for 55% of
 # standard cells over the core less the two queue SRAMs in the final netlist,
-# which is the final RTL drop's. Its routed slice held 3,466 um2 of cells,
-# taps included and fill left out. The core wants 3,466 / 0.55 = 6,302 um2
-# free plus 2 x 16.72 x 42.0 = 1,404 um2 of SRAM: 7,706 um2, taken as 1,285
-# sites of 0.054 um by 410 rows of 0.27 um (69.39 x 110.70 um), one row under
-# the figure, since the smaller outline routes with about 25 um2 less of
-# repair. The base revision's slice holds 5.8% less cell area and lands near
-# 52%.
+# which is the final RTL drop's. Its routed slice holds 2,779 um2 of cells,
+# taps included and fill left out. The core wants 2,779 / 0.55 = 5,053 um2
+# free plus 2 x 16.72 x 42.0 = 1,404 um2 of SRAM: 6,457 um2, taken as 1,177
+# sites of 0.054 um by 376 rows of 0.27 um (63.56 x 101.52 um). The base
+# revision's slice holds 4.6% less cell area and lands near 52.5%.
 # The die keeps a margin of 1.08 um round the core for the pins.
-export CORE_AREA = 1.08 1.08 70.47 111.78
-export DIE_AREA = 0 0 71.55 112.86
+export CORE_AREA = 1.08 1.08 64.638 102.60
+export DIE_AREA = 0 0 65.718 103.68
 export SCAN_CHAINS = 8
 
 # Stage 4 (mask build) keeps 60 ps of setup slack for the final drop's burst
