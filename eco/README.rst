@@ -1,9 +1,11 @@
 Changes after RTL freeze
 ========================
 
-The frozen design's RTL, testbench and scripts stay as they are, so that
-``make`` still rebuilds its databases. A change after freeze is kept here as
-a patch for ``patch -p1``, applied by ``make`` to a copy of the project.
+After RTL freeze the base revision's RTL changes only for a defect shown by a
+report, a review or a failing test, which its commit names, and both
+revisions are then laid out and signed off again. The final RTL drop is kept
+here as patches for ``patch -p1``, applied by ``make`` to a copy of the
+project, so that the base revision builds from the tree as it stands.
 
 Final RTL drop
 --------------
