@@ -74,10 +74,31 @@ with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no parasitic annotation report"
 }
+# A driver whose net has no load, such as an adder's unused carry, has no wire to extract and nothing
+# to time, so only loaded drivers count.
 if {$unannotated} {
   with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-  puts $listing
-  fail "$unannotated drivers have no parasitics"
+  set loaded {}
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+      lappend loaded $name
+    }
+  }
+  puts "flat timing: [expr {$unannotated - [llength $loaded]}] unannotated drivers without a load"
+  if {[llength $loaded]} {
+    puts [join $loaded "\n"]
+    fail "[llength $loaded] drivers have no parasitics"
+  }
 }
 
 # Port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off,
