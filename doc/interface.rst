@@ -35,10 +35,10 @@ Clocks and resets
      - Active-low reset of the clk_reg domain, asynchronous to both clocks.
 
 Both clocks run while either reset is asserted. clk_reg may stop while no
-access is in progress and neither reset is asserted. rst_emu_n must stay low for at
-least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles. Each is
-sampled by a two-stage synchronizer in its own domain, and rst_emu_n by a
-second one in the clk_reg domain for the register port. load_ready and
+access is in progress and neither reset is asserted. rst_emu_n must stay low
+for at least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles.
+Each is sampled by a two-stage synchronizer in its own domain, and rst_emu_n
+by a second one in the clk_reg domain for the register port. load_ready and
 result_valid are low within 4 clk_emu cycles of rst_emu_n falling, and the
 whole clk_emu domain, partitions included, is in reset from the fifth edge.
 
@@ -301,11 +301,11 @@ fault ids.
 
 A commit reaches its slice once every entry taken before it has left the load
 buffer. A commit acknowledged before a strobe_sig is in the refill that the
-strobe_sig starts, unless it waits behind a closed fill bank. A second commit of a slice whose fill bank is closed, with no entry
-for the slice since the first, is a commit of an empty fill bank and changes
-nothing. Entries loaded between the two wait in the load buffer until the
-slice opens its fill bank, and the second commit then commits the bank that
-they fill.
+strobe_sig starts, unless it waits behind a closed fill bank. A second commit
+of a slice whose fill bank is closed, with no entry for the slice since the
+first, is a commit of an empty fill bank and changes nothing. Entries loaded
+between the two wait in the load buffer until the slice opens its fill bank,
+and the second commit then commits the bank that they fill.
 
 load_ready is 0 while the clk_emu domain is in reset, while a commit is being
 queued, while the load buffer is full, and once 256 entries have transferred
@@ -394,11 +394,12 @@ Windows
 ~~~~~~~
 
 A window runs from the first strobe word after the previous window closed up
-to and including the cycle with strobe_valid and strobe_sig both 1. The step of
-a strobe word is the number of strobe words (strobe_valid without strobe_sig)
-earlier in the same window, so the first has step 0. The fabric numbers
-seg_in_step on the same scale. Steps are 16 bits wide, and a first mismatch at step
-0xFFFF would read as none, so a window holds at most 65,535 strobe words.
+to and including the cycle with strobe_valid and strobe_sig both 1. The step
+of a strobe word is the number of strobe words (strobe_valid without
+strobe_sig) earlier in the same window, so the first has step 0. The fabric
+numbers seg_in_step on the same scale. Steps are 16 bits wide, and a first
+mismatch at step 0xFFFF would read as none, so a window holds at most 65,535
+strobe words.
 
 The fabric must keep three distances:
 
@@ -680,9 +681,10 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
    * - 0x00
      - SLICE_STATUS
      - RO
-     - bits 8:0 entries in the fill bank. bits 17:9 entries left to load
-       from the drain bank, the two read ahead included. bit 18 fill bank open. bit 19 a committed bank waits. bit 20
-       refill running. bits 24:21 copy c holds a fault (bit 21+c).
+     - bits 8:0 entries in the fill bank. bits 17:9 entries left to load from
+       the drain bank, the two read ahead included. bit 18 fill bank open. bit
+       19 a committed bank waits. bit 20 refill running. bits 24:21 copy c
+       holds a fault (bit 21+c).
    * - 0x01
      - SLICE_CONFIG
      - RW
