@@ -87,8 +87,8 @@ module fie_tb;
   int    seed;
   string then_name;
   int    then_seed;
-  bit    then_go = 1'b0;
-  bit    then_done = 1'b0;
+  string then_names [$];
+  int    folded_group = 0;
   real   emu_period;
   real   reg_offset;
   int    watchdog_us;
@@ -141,11 +141,11 @@ module fie_tb;
     join_none
   endtask
 
-  // A second test of the run (+then=) starts as the first did at time 0. Both resets fall at a
-  // falling clk_emu edge that is also a whole number of clk_reg periods, where the clocks stand
+  // Each further test of the run (+then=) starts as the first did at time 0. Both resets fall at
+  // a falling clk_emu edge that is also a whole number of clk_reg periods, where the clocks stand
   // as they did at time 0, and every variable of the bench takes its declared value again. With
-  // its own seed (+then_seed=) the test then runs as it would alone. Variables declared without
-  // a value are written by every test before it reads them, and error_count carries on.
+  // its own seed the test then runs as it would alone. Variables declared without a value are
+  // written by every test before it reads them, and error_count carries on.
   task automatic fresh_start(int new_seed);
     longint aligned;
     repeat (4) @(posedge clk_emu);
@@ -264,6 +264,7 @@ module fie_tb;
     void'($value$plusargs("seed=%d", seed));
     then_seed = seed;
     void'($value$plusargs("then_seed=%d", then_seed));
+    split_names(then_name, then_names);
     void'($value$plusargs("period_ns=%f", emu_period));
     void'($value$plusargs("reg_offset_ns=%f", reg_offset));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -293,30 +294,60 @@ module fie_tb;
       "load_select":    run_load_select();
       "flip_octet":     run_flip_octet();
       "late":           run_late();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:          run_folded(test_name);
     endcase
 
-    if (then_name != "") begin
-      fresh_start(then_seed);
-      then_go = 1'b1;
-      wait (then_done);
+    // the tests of +then= in turn, the n-th with seed then_seed + n
+    foreach (then_names[i]) begin
+      then_name = then_names[i];
+      fresh_start(then_seed + i);
+      run_folded(then_name);
     end
 
     finish_bench();
   end
 
-  // The second test runs in a process of its own, which takes only the short tests. The
-  // simulator inlines every test into the process that calls it, and calling them from a loop in
-  // the main process made that process's code four times slower to compile.
-  initial begin : second_test
-    wait (then_go);
-    case (then_name)
-      "late":        run_late();
-      "load_select": run_load_select();
-      "flip_octet":  run_flip_octet();
-      default:       fail($sformatf("test %s cannot follow another", then_name));
+  // "a,b,c" into its names
+  function automatic void split_names(string list, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) begin
+          names.push_back(list.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // The tests that can follow another run in processes of their own, a few to each. The simulator
+  // inlines every test into the process that calls it, and calling them from a loop in the main
+  // process made that process's code four times slower to compile.
+  string folded_name;
+
+  task automatic run_folded(string name);
+    folded_name = name;
+    case (name)
+      "late", "load_select", "flip_octet": folded_group = 1;
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        return;
+      end
     endcase
-    then_done = 1'b1;
+    wait (folded_group == 0);
+  endtask
+
+  initial begin : short_tests
+    forever begin
+      wait (folded_group == 1);
+      case (folded_name)
+        "late":        run_late();
+        "load_select": run_load_select();
+        default:       run_flip_octet();
+      endcase
+      folded_group = 0;
+    end
   end
 
 endmodule
