@@ -113,6 +113,7 @@ module fie_tb;
   `include "tb/fie_tb_load_select.svh"
   `include "tb/fie_tb_flip_octet.svh"
   `include "tb/fie_tb_late.svh"
+  `include "tb/fie_tb_window_refill.svh"
 
   // clk_emu from +period_ns; clk_reg with an odd phase, so that the two sets of edges wander
   task automatic run_clocks();
@@ -239,6 +240,9 @@ module fie_tb;
       octet_flip_seen[c][k][j] = '0;
       same_flip_seen[c][k][j] = 1'b0;
     end
+    port_faults.delete();
+    port_outputs.delete();
+    port_records.delete();
 
     // the order of time 0: seed, model, then the ports with both resets low
     test_start = $realtime;
@@ -321,15 +325,17 @@ module fie_tb;
     end
   endfunction
 
-  // The tests that can follow another run in processes of their own, a few to each. The simulator
-  // inlines every test into the process that calls it, and calling them from a loop in the main
-  // process made that process's code four times slower to compile.
+  // The tests that can follow another run in processes of their own, a few to each, and the
+  // newer ones run there also when they come first. The simulator inlines every test into the
+  // process that calls it, and calling them from a loop in the main process made that process's
+  // code four times slower to compile.
   string folded_name;
 
   task automatic run_folded(string name);
     folded_name = name;
     case (name)
       "late", "load_select", "flip_octet": folded_group = 1;
+      "refill_lost", "refill_overrun", "refill_split": folded_group = 2;
       default: begin
         fail($sformatf("unknown test %s", name));
         return;
@@ -345,6 +351,18 @@ module fie_tb;
         "late":        run_late();
         "load_select": run_load_select();
         default:       run_flip_octet();
+      endcase
+      folded_group = 0;
+    end
+  end
+
+  initial begin : refill_tests
+    forever begin
+      wait (folded_group == 2);
+      case (folded_name)
+        "refill_lost":    run_refill_lost();
+        "refill_overrun": run_refill_overrun();
+        default:          run_refill_split();
       endcase
       folded_group = 0;
     end

@@ -20,14 +20,19 @@
   bit emu_ready = 1'b0;
   bit emu_reset_acted = 1'b0;
 
-  // scoreboard mode: the bench's model, or the model's vectors
+  // scoreboard mode: the bench's model, the model's vectors, or the test's own checks of the
+  // segment outputs and records, which the bench keeps for it
   typedef enum int {
     CHECK_MODEL,
-    CHECK_VECTORS
+    CHECK_VECTORS,
+    CHECK_PORTS
   } check_mode_t;
 
   check_mode_t check_mode = CHECK_MODEL;
   logic [1023:0] vector_segments [$];
+
+  logic [1023:0] port_outputs [$];
+  logic [63:0]   port_records [$];
 
   // segments on their way through the engine
   typedef struct {
@@ -35,6 +40,7 @@
     logic [1023:0] expected;
     logic [1023:0] care;
     int            tag;
+    bit            kept;
   } pending_t;
 
   pending_t      pending [$];
@@ -257,7 +263,12 @@
         entry.cycle = emu_cycle;
         entry.care = '1;
         entry.tag = -1;
-        if (check_mode == CHECK_VECTORS) begin
+        entry.kept = 1'b0;
+        if (check_mode == CHECK_PORTS) begin
+          entry.expected = seg_in_data;
+          entry.care = '0;
+          entry.kept = 1'b1;
+        end else if (check_mode == CHECK_VECTORS) begin
           if (vector_segments.size() == 0) begin
             fail("more valid segments than lines in seg_expect");
             entry.expected = seg_in_data;
@@ -292,7 +303,12 @@
       end
 
       if (result_valid === 1'b1 && result_ready === 1'b1) begin
-        check_record(result_data);
+        if (check_mode == CHECK_PORTS) begin
+          port_records.push_back(result_data);
+          records_received++;
+        end else begin
+          check_record(result_data);
+        end
         if (emu_cycle - record_burst_last > 4) begin
           close_record_burst();
           record_burst_first = emu_cycle;
@@ -341,6 +357,9 @@
       end
       if (entry.tag >= 0) begin
         probe_observe(entry.tag, seg_out_data);
+      end
+      if (entry.kept) begin
+        port_outputs.push_back(seg_out_data);
       end
       last_out = seg_out_data;
       out_defined = 1'b1;

@@ -36,6 +36,7 @@ package fie_tb_pkg;
   // distances the fabric keeps, in clk_emu cycles
   localparam int SIG_AFTER_SEGMENT = 8;
   localparam int SEGMENT_AFTER_SIG = 16;
+  localparam int SIG_SPACING       = 24;
 
   // reset lengths and recovery
   localparam int EMU_RESET_CYCLES = 40;
