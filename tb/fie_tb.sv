@@ -114,6 +114,7 @@ module fie_tb;
   `include "tb/fie_tb_flip_octet.svh"
   `include "tb/fie_tb_late.svh"
   `include "tb/fie_tb_window_refill.svh"
+  `include "tb/fie_tb_port_reset.svh"
 
   // clk_emu from +period_ns; clk_reg with an odd phase, so that the two sets of edges wander
   task automatic run_clocks();
@@ -243,6 +244,7 @@ module fie_tb;
     port_faults.delete();
     port_outputs.delete();
     port_records.delete();
+    ack_rise_time = 0.0;
 
     // the order of time 0: seed, model, then the ports with both resets low
     test_start = $realtime;
@@ -336,6 +338,7 @@ module fie_tb;
     case (name)
       "late", "load_select", "flip_octet": folded_group = 1;
       "refill_lost", "refill_overrun", "refill_split": folded_group = 2;
+      "reset_write", "reset_after_ack", "commit_held": folded_group = 3;
       default: begin
         fail($sformatf("unknown test %s", name));
         return;
@@ -363,6 +366,18 @@ module fie_tb;
         "refill_lost":    run_refill_lost();
         "refill_overrun": run_refill_overrun();
         default:          run_refill_split();
+      endcase
+      folded_group = 0;
+    end
+  end
+
+  initial begin : register_tests
+    forever begin
+      wait (folded_group == 3);
+      case (folded_name)
+        "reset_write":     run_reset_write();
+        "reset_after_ack": run_reset_after_ack();
+        default:           run_commit_held();
       endcase
       folded_group = 0;
     end

@@ -386,6 +386,13 @@
   logic        last_reg_ack = 1'b0;
   logic [31:0] rdata_hold = '0;
 
+  // when reg_ack last rose at the pin
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
   always @(posedge clk_reg) begin
     if (rst_emu_n !== 1'b1) begin
       emu_low_reg_edges++;

@@ -43,6 +43,10 @@ package fie_tb_pkg;
   localparam int REG_RESET_CYCLES = 8;
   localparam int EMU_RECOVERY     = 8;
 
+  // A reg_ack that the host sees more than this many clk_emu cycles after rst_emu_n falls must
+  // answer an access performed after the reset, not one that the reset has undone.
+  localparam int EMU_RESET_LAST_ACK = 5;
+
   // register port limits, in clk_reg cycles
   localparam int ACK_RISE_LIMIT     = 16;
   localparam int ACK_FALL_LIMIT     = 8;
