@@ -115,6 +115,7 @@ module fie_tb;
   `include "tb/fie_tb_late.svh"
   `include "tb/fie_tb_window_refill.svh"
   `include "tb/fie_tb_port_reset.svh"
+  `include "tb/fie_tb_drain.svh"
 
   // clk_emu from +period_ns; clk_reg with an odd phase, so that the two sets of edges wander
   task automatic run_clocks();
@@ -244,7 +245,9 @@ module fie_tb;
     port_faults.delete();
     port_outputs.delete();
     port_records.delete();
+    records_to_take = 0;
     ack_rise_time = 0.0;
+    request_rise_cycle = 0;
 
     // the order of time 0: seed, model, then the ports with both resets low
     test_start = $realtime;
@@ -339,6 +342,7 @@ module fie_tb;
       "late", "load_select", "flip_octet": folded_group = 1;
       "refill_lost", "refill_overrun", "refill_split": folded_group = 2;
       "reset_write", "reset_after_ack", "commit_held": folded_group = 3;
+      "drain_status", "clear_drops": folded_group = 4;
       default: begin
         fail($sformatf("unknown test %s", name));
         return;
@@ -378,6 +382,17 @@ module fie_tb;
         "reset_write":     run_reset_write();
         "reset_after_ack": run_reset_after_ack();
         default:           run_commit_held();
+      endcase
+      folded_group = 0;
+    end
+  end
+
+  initial begin : observer_tests
+    forever begin
+      wait (folded_group == 4);
+      case (folded_name)
+        "drain_status": run_drain_status();
+        default:        run_clear_drops();
       endcase
       folded_group = 0;
     end

@@ -241,20 +241,28 @@
     fail("STATUS.WINDOW_READY stayed 0");
   endtask
 
-  // result_ready: held 1, random, or held 0
+  // result_ready: held 1, random, held 0, or 1 until records_to_take records have transferred
   typedef enum int {
     READY_HIGH,
     READY_RANDOM,
-    READY_LOW
+    READY_LOW,
+    READY_TAKE
   } ready_mode_t;
 
   ready_mode_t ready_mode = READY_HIGH;
   int          ready_percent = 70;
+  int          records_to_take = 0;
 
   always @(posedge clk_emu) begin
     case (ready_mode)
       READY_HIGH: result_ready <= 1'b1;
       READY_LOW: result_ready <= 1'b0;
+      READY_TAKE: begin
+        if (result_valid === 1'b1 && result_ready === 1'b1 && records_to_take > 0) begin
+          records_to_take--;
+        end
+        result_ready <= records_to_take > 0;
+      end
       default: result_ready <= $urandom_range(0, 99) < ready_percent;
     endcase
   end
