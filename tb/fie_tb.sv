@@ -116,6 +116,7 @@ module fie_tb;
   `include "tb/fie_tb_window_refill.svh"
   `include "tb/fie_tb_port_reset.svh"
   `include "tb/fie_tb_drain.svh"
+  `include "tb/fie_tb_slots.svh"
 
   // clk_emu from +period_ns; clk_reg with an odd phase, so that the two sets of edges wander
   task automatic run_clocks();
@@ -343,6 +344,7 @@ module fie_tb;
       "refill_lost", "refill_overrun", "refill_split": folded_group = 2;
       "reset_write", "reset_after_ack", "commit_held": folded_group = 3;
       "drain_status", "clear_drops": folded_group = 4;
+      "slot_rates", "slot_count": folded_group = 5;
       default: begin
         fail($sformatf("unknown test %s", name));
         return;
@@ -393,6 +395,17 @@ module fie_tb;
       case (folded_name)
         "drain_status": run_drain_status();
         default:        run_clear_drops();
+      endcase
+      folded_group = 0;
+    end
+  end
+
+  initial begin : slot_tests
+    forever begin
+      wait (folded_group == 5);
+      case (folded_name)
+        "slot_rates": run_slot_rates();
+        default:      run_slot_count();
       endcase
       folded_group = 0;
     end

@@ -29,6 +29,7 @@ package fie_tb_pkg;
   localparam int SLICES         = 4;
   localparam int COPIES         = 16;
   localparam int MAX_SLOTS      = 6;
+  localparam int PLANNED_SLOTS  = 4;
   localparam int BANK_ENTRIES   = 256;
   localparam int BUFFER_RECORDS = 256;
   localparam int SEG_LATENCY    = 7;
