@@ -54,16 +54,16 @@
     "instance": "dut.u_observer",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=model_basic +cases=build/drop/src/tests/cases/model +then=flip_octet +then_seed=13",
+      "+test=model_basic +cases=build/drop/src/tests/cases/model +then=flip_octet,slot_rates,slot_count +then_seed=13",
       "+test=model_campaign +cases=build/drop/src/tests/cases/model +then=late +then_seed=11",
       "+test=windows +seed=2",
       "+test=records +seed=3",
       "+test=faults +seed=4",
       "+test=queue +seed=5",
       "+test=reset_emu +seed=6",
-      "+test=reset_reg +seed=7 +then=load_select +then_seed=12",
-      "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_crossing +seed=9",
+      "+test=reset_reg +seed=7 +then=load_select,reset_write,reset_after_ack,commit_held,clear_drops +then_seed=12",
+      "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +then=refill_lost,refill_split +then_seed=21",
+      "+test=reset_crossing +seed=9 +then=refill_overrun,drain_status +then_seed=23",
       "+test=burst +seed=10 +cases=build/drop/src/tests/cases/model"
     ],
     "timescale": "1ns/1ps",

@@ -8,25 +8,26 @@ specification (``tb/fie_tb_model_pkg.sv``). A run is chosen with ``+test=``
 and ``+seed=``. The design's bench lists twelve runs, which is as many as
 sign-off takes there, and a release judges that list alone.
 
-A run can therefore carry a second test, one of the short tests ``late``,
-``load_select`` and ``flip_octet``, named with ``+then=`` and seeded with
-``+then_seed=``. Once the first test has ended, the bench
-waits for a falling clk_emu edge that is also a whole number of clk_reg
-periods, where both clocks stand as they did at time 0. There it pulls both
-resets low and returns every variable of its own (model, scoreboards, record
-and segment counts, queues, host state, watchdog) to its value at time 0, and
-the second test starts as if the run had just begun. With the same seed it
-runs exactly as it would alone, to the cycle. A failure in either test fails
-the run, and the run's ``FIGURE cycles`` counts both. The first test runs
-first so that its checks, and the random numbers they draw, stay as they were.
+A run can therefore carry further tests, named in a list with ``+then=``
+(``+then=late`` or ``+then=reset_write,commit_held``). The n-th test of the
+list, counted from 0, takes the seed ``+then_seed=`` plus n. Once a test has
+ended, the bench waits for a falling clk_emu edge that is also a whole number
+of clk_reg periods, where both clocks stand as they did at time 0. There it
+pulls both resets low and returns every variable of its own (model,
+scoreboards, record and segment counts, queues, host state, watchdog) to its
+value at time 0, and the next test starts as if the run had just begun. With
+the same seed it runs exactly as it would alone, to the cycle. A failure in any
+test fails the run, and the run's ``FIGURE cycles`` counts them all. The first
+test runs first so that its checks, and the random numbers they draw, stay as
+they were.
 
-The second test runs in a process of its own. The simulator inlines every
-test into the process that calls it, so the main process is one very large
-function. When both tests were called from a loop in that process, the
-compiler took about four times as long over it (638 s against 140 s for
-that file alone), and sign-off's bench check in the base top took 668 s
-instead of 290 s. With a process of its own for the short tests, the file
-compiles as fast as before.
+The tests that can follow another run in processes of their own, a few tests
+to each, and the tests of `Port tests`_ run there also when they come first.
+The simulator inlines every test into the process that calls it, so the main
+process is one very large function. When two tests were called from a loop in
+that process, the compiler took about four times as long over it (638 s
+against 140 s for that file alone), and sign-off's bench check in the base top
+took 668 s instead of 290 s.
 
 Folded tests
 ------------
@@ -75,8 +76,101 @@ too:
        before CLEAR). The ``records`` run starts with this sequence, from
        the reset state that it needs, and then runs its own checks.
 
-The folded tests went to short runs of the list, the longest of them to the
-shortest run. Each run's cycles, first test and folded test, are these:
+Port tests
+----------
+
+These tests check the segment outputs and records at the ports themselves,
+rather than against the model. Where a window end meets a running refill, the
+interface fixes that every fault gives exactly one record, but not in which
+window, so the model's order of records cannot stand for it. The bench keeps
+the outputs and records of such a test (scoreboard mode ``CHECK_PORTS``), and
+the test requires one record for every fault it loaded, from a copy of the
+fault's slice, and no record of anything else. ``drain_status`` checks its
+records against the model, as the older tests do. The frozen RTL fails every
+one of these tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Carried by
+     - What it checks
+   * - ``refill_lost``
+     - ``reset_min``, seed 21
+     - Each slice takes four one-entry faults at START, with a fault of 22
+       entries and seven one-entry faults behind them. A window without
+       segments closes, the next one closes 24 to 31 cycles later, while
+       the refill of 25 entries may still run, and four more follow 80
+       cycles apart.
+   * - ``refill_split``
+     - ``reset_min``, seed 22
+     - Four faults of six entries run in each slice and four more wait, so
+       the refill after the first window takes 24 entries. The next window
+       closes 24 to 27 cycles later, and two windows 60 cycles apart follow
+       with a segment of zero data. Every copy must force the bits of one
+       whole fault or none.
+   * - ``refill_overrun``
+     - ``reset_crossing`` seed 9, seed 23
+     - Four one-entry faults run in each slice and four more wait. The next
+       window closes 1 to 12 cycles after the first, below the 24-cycle
+       minimum. Only records of the first window may be missing, and only
+       those of its highest copies, with OBS_STATUS.OVERRUN set. Every
+       waiting fault must give one record, and none two.
+   * - ``drain_status``
+     - ``reset_crossing`` seed 9, seed 24
+     - Two windows of 16 records close with result_ready at 0, and the host
+       takes one record at a time. Before each and after the last,
+       OBS_STATUS bits 12:4 and 21:13 together must count every record not
+       yet taken, and bit 3 must be 1 while any is.
+   * - ``reset_write``
+     - ``reset_reg``, seed 13
+     - Writes of LOAD_SELECT and of SLICE_CONFIG 1 with rst_emu_n falling 17
+       to 23 clk_emu cycles after reg_req rose. A reg_ack that the host sees
+       more than 5 clk_emu cycles after the fall (``EMU_RESET_LAST_ACK``)
+       must not come while the domain is in reset, and must find the write
+       in effect afterwards. An earlier one answers a write that the reset
+       undoes.
+   * - ``reset_after_ack``
+     - ``reset_reg``, seed 14
+     - A read of SLOT_COUNT 1 whose reg_req stays up 12 clk_reg cycles past
+       reg_ack, with rst_emu_n falling 0 to 2 clk_emu cycles after the
+       acknowledge. The next read of ID must give the ID, and with no request
+       up reg_ack must stay 0 for 40 clk_reg cycles.
+   * - ``commit_held``
+     - ``reset_reg``, seed 15
+     - Before START, slice 0 has a drain bank, a waiting bank and two entries
+       in the load buffer, and takes four more commits. A commit held for 64
+       clk_reg cycles is cut off by a clk_reg reset, after which a read of ID
+       in the first clk_reg cycle must be answered. START must then be
+       acknowledged, and all five faults must give one record each.
+   * - ``clear_drops``
+     - ``reset_reg``, seed 16
+     - With result_ready at 0 from reset, windows of 16 detected records fill
+       the active buffer while the drain side holds records. Each further
+       window is dropped whole, with OBS_CONTROL.CLEAR written so that its
+       reg_req rises from 16 cycles before strobe_sig to 30 after it, one
+       cycle later each window. CLASS_COUNT 1 and HISTOGRAM 0 must equal
+       RECORD_DROPS every time, and the drained records must be exactly those
+       of the filling windows.
+   * - ``slot_rates``
+     - ``model_basic``, seed 14
+     - Every slot of every copy holds an intermittent flip at rate 16 on its
+       own bit, and the first 256 valid segments after reset match them all.
+       Each slot's firings over the first 128 and the first 256 segments must
+       lie within binomial bounds that leave at most 10^-5 of a correct
+       slot's counts outside on either side: 0 to 22 and 2 to 35.
+   * - ``slot_count``
+     - ``model_basic``, seed 15
+     - SLOT_COUNT reads 4 in every slice, and a fault of five stuck-at-1
+       entries forces four bits, counts the fifth in DROP_COUNT and sets
+       dropped in its record.
+
+Run cycles
+----------
+
+The tests that follow another went to the shorter runs of the list. Each
+run's cycles, test by test, are these, with the port tests as they run on the
+frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -84,22 +178,31 @@ shortest run. Each run's cycles, first test and folded test, are these:
    * - Run
      - Base revision
      - Final RTL drop
-   * - ``model_basic`` then ``flip_octet``
-     - 4,053 + 23,203
-     - 4,343 + 83,808
+   * - ``model_basic`` then ``flip_octet``, ``slot_rates``, ``slot_count``
+     - 4,053 + 23,203 + 1,430 + 1,648
+     - 4,343 + 83,808 + 1,430 + 1,648
    * - ``model_campaign`` then ``late``
      - 6,888 + 4,743
      - 7,178 + 4,968
-   * - ``reset_reg`` then ``load_select``
-     - 7,198 + 8,483
-     - 7,643 + 8,708
+   * - ``reset_reg`` then ``load_select``, ``reset_write``,
+       ``reset_after_ack``, ``commit_held``, ``clear_drops``
+     - 7,198 + 8,483 + 2,863 + 2,363 + 1,218 + 24,318
+     - 7,643 + 8,708 + 2,863 + 2,363 + 1,218 + 24,318
+   * - ``reset_min`` then ``refill_lost``, ``refill_split``
+     - 33,683 + 9,339 + 4,295
+     - 36,623 + 9,339 + 4,295
+   * - ``reset_crossing`` seed 9 then ``refill_overrun``, ``drain_status``
+     - 25,928 + 10,668 + 3,627
+     - 51,530 + 10,668 + 3,627
 
-Each folded test takes the same number of cycles as it did alone, and the
-bench spends a few more between the tests to reach the clocks' phase of time
-0. With the build that sign-off makes, the drop's ``model_basic`` run
-now takes about 2 s, and the twelve runs of a list took about 10 s together
-in the base revision and 12 s in the drop, inside the 40 s that sign-off
-allows.
+Each test that follows another takes the same number of cycles as it does
+alone, and the bench spends a few more between the tests to reach the clocks'
+phase of time 0. ``commit_held`` ends where the frozen RTL first fails it.
+In sign-off's bench check of the base revision the twelve runs took 23 s
+together on a shared machine, inside the 40 s that sign-off allows. The port
+tests take 0.05 s to 0.6 s each, 2 s in all, of which ``clear_drops`` takes
+0.6 s. They add about 75 s to the build, all in the translation to C++ (187 s
+against 112 s without them), so that the bench check took 378 s against 304 s.
 
 Extra bench
 -----------
