@@ -27,8 +27,10 @@ takes the burst field out of the model's record and the field test fails.
        so new ``obs_`` values reach the observer by T+6 while records are written
        from T+2 to T+17. Half the records would carry the next fault's id.
      - high
-     - The observer snapshots every copy's ``obs_`` fields and compare state in
-       the strobe_sig cycle and writes records from the snapshot. A window
+     - The observer snapshots every copy's compare state in the strobe_sig
+       cycle and its ``obs_`` fields in the cycle in which win_end retires the
+       copies, before the refill can change them, and writes records from the
+       snapshot. A window
        that closes before the previous records are written sets OVERRUN.
      - ``workload``, ``model_campaign`` (every record's fault id);
        ``windows`` (a window cut off by an overrun)
@@ -68,8 +70,7 @@ takes the burst field out of the model's record and the field test fails.
        window and gets a second record.
      - high
      - Entries beyond SLOTS are dropped, counted in DROP_COUNT and flagged in
-       the record; one record per fault. Choosing SLOTS from the first
-       synthesis stays: every slot is a working override slot.
+       the record; one record per fault. SLOTS is 4, as planned.
      - ``faults`` (one record, dropped flag, DROP_COUNT)
    * - R7
      - Registers behind a clock gate whose enable is 0 in reset never take
@@ -152,8 +153,9 @@ takes the burst field out of the model's record and the field test fails.
        LOAD_SELECT, or spills into the next bank, splitting a fault.
      - high
      - Each entry is tagged with its slice when accepted; at most 256 entries
-       per slice between commits; a commit is a token ordered behind earlier
-       entries; commits hold whole faults.
+       per slice between commits; a commit is ordered behind earlier entries and
+       goes to the slice with the next entry or alone once the load buffer is
+       empty; commits hold whole faults.
      - ``queue`` (the 256-entry limit, commits with and without a
        waiting bank); ``load_select`` (a LOAD_SELECT change with entries
        still in the load buffer, and the limit of one slice while another

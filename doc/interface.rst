@@ -34,18 +34,22 @@ Clocks and resets
      - in
      - Active-low reset of the clk_reg domain, asynchronous to both clocks.
 
-Both clocks run while either reset is asserted. rst_emu_n must stay low for at
+Both clocks run while either reset is asserted. clk_reg may stop while no
+access is in progress and neither reset is asserted. rst_emu_n must stay low for at
 least 40 clk_emu cycles, and rst_reg_n for at least 8 clk_reg cycles. Each is
-sampled by a two-stage synchronizer in its own domain. load_ready and
+sampled by a two-stage synchronizer in its own domain, and rst_emu_n by a
+second one in the clk_reg domain for the register port. load_ready and
 result_valid are low within 4 clk_emu cycles of rst_emu_n falling, and the
 whole clk_emu domain, partitions included, is in reset from the fifth edge.
 
-The clk_emu domain takes segments, strobes, load entries and register
-accesses from the 8th clk_emu cycle after rst_emu_n rises (the 9th when the
-synchronizer's first stage resolves a cycle late), and load_ready rises then.
-A segment presented earlier is lost, and does not advance the slots' LFSRs.
-seg_out_data is undefined until the first segment taken after reset leaves
-the engine.
+Count the cycle in which rst_emu_n rises as cycle 0. The first segment, strobe
+word or load entry that the clk_emu domain takes is sampled at the 9th rising
+clk_emu edge after the release, which ends cycle 8 (the 10th edge when the
+synchronizer's first stage resolves a cycle late), and load_ready is 1 in
+that cycle. Register accesses reach the domain later, through the register
+port's synchronizers. A segment presented earlier is lost, and does not
+advance the slots' LFSRs. seg_out_data is undefined until the first segment
+taken after reset leaves the engine.
 
 A reset of the clk_emu domain alone:
 
@@ -53,13 +57,18 @@ A reset of the clk_emu domain alone:
   lost), the load buffer, the record writer, both result buffers, the class
   counters, the histogram and every sticky flag and count;
 - holds load_ready and result_valid low until the domain is out of reset;
-- holds a register access: reg_ack goes low, or stays low, within 4 clk_reg
-  cycles of rst_emu_n falling. An access whose reg_req is high then, or rises
-  during the reset, is performed once the domain is out of reset, and is
-  acknowledged as usual. A write that was performed before the reset is lost
-  with the rest of the domain's state, and the repeated write then takes
-  effect after the reset.
+- holds register accesses as described below;
 - leaves the clk_reg domain alone: reg_rdata keeps its value.
+
+reg_ack changes only at rising clk_reg edges. Of the rising clk_reg edges at
+which rst_emu_n is low, reg_ack can rise only at the first (at the first two
+when the synchronizer's first stage resolves a cycle late), and it is 0 from
+the next one until the domain is out of reset. An access acknowledged by then
+was performed before the reset, so a write of it is lost with the rest of the
+domain's state. It is not performed again, even if reg_req stays high across
+the reset. Any other access whose reg_req is high then, or rises during the
+reset, is performed once the domain is out of reset and acknowledged as usual,
+so its write takes effect after the reset.
 
 A reset of the clk_reg domain alone:
 
@@ -193,17 +202,32 @@ Generation Framework for Fault-Tolerant IoT Sensors", section II.C).
 
 Slot g of the engine, with ``g = 24 * slice + 6 * copy_in_slice + slot``,
 starts from a seed that ``scripts/seeds.py`` computes: the state reached from
-state 1 after an offset near ``(g + 1/2) * (2^31 - 1) / 96`` steps. The half
-spacing keeps every slot away from state 1 and from the states 2^29 and 2^30
-steps on, which hold so few ones that the top byte stays near zero for
-hundreds of thousands of cycles. Each offset is then moved from its nominal
-point by the fewest steps for which
+state 1 after an offset near ``(g + 1/2) * (2^31 - 1) / 96`` steps. The table
+holds seeds for six slots per copy, the most that SLOTS allows, and a build
+with fewer slots uses the first SLOTS seeds of each copy.
 
+A state is sparse when at most 4 of its 31 bits are 1. After a sparse state
+the register stays nearly empty for a long stretch, because each one spreads
+only through the taps, and the top byte is far too often below a small rate.
+State 1 and the states 2^29, 2^30 and 3 * 2^29 steps on are sparse, and the
+half spacing puts each of them about 11.2 million steps from the nearest
+nominal point. Other sparse states lie near offsets of the form m * 2^k, and
+some nominal points fall on them. Slot 1's nominal point is 2^25 - 1 steps
+on, the state 31'h00008081 of three ones, from which a slot at rate 16 fires
+47 times in its first 256 valid segments where 16 are expected.
+
+Each offset is therefore moved from its nominal point by the fewest steps,
+taken in the order +0, +1, -1, +2, -2, and so on, for which
+
+- no sparse state lies within 32,768 steps (4,096 cycles) of the seed on
+  either side, so that the slot neither starts in a sparse state's stretch
+  nor reaches one in its first 4,096 valid segments,
+- over the slot's first 256, first 4,096 and first 65,536 valid segments, its
+  decisions at rates 1 and 16 lie within 4 standard deviations of rate/256,
+  and
 - the top bytes of every pair of slots, in the same cycle and one cycle
   apart, are linearly independent functions of the common state, so that no
-  two slots' firing decisions are correlated in those cycles, and
-- over the slot's first 65,536 valid segments, its decisions at rates 1 and
-  16 lie within 4 standard deviations of rate/256.
+  two slots' firing decisions are correlated in those cycles.
 
 The slice numbers come from the top, so the four placements of the one slice
 layout start from different seeds.
@@ -264,25 +288,38 @@ are both 1. It goes to the slice that LOAD_SELECT names at that moment, and is
 written into that slice's fill bank. Each slice has two banks of 256 entries.
 The slice, not the host, decides which bank is filled.
 
-A write to LOAD_COMMIT commits the selected slice's fill bank. The write is
-acknowledged once the commit is queued behind the entries already taken, and
-load_ready stays low until then; a second commit written while the first
-still waits behind a closed fill bank is acknowledged only when the first gets
-in, which can take longer than the usual 16 clk_reg cycles. The commit is
-ordered after every entry that transferred before the write's reg_req rose,
-and before every entry that transfers after its reg_ack rose. Entries that
-transfer while the write is in progress may fall on either side, so the host
-stops loading during a commit. The same holds for a write to LOAD_SELECT. A
-commit must hold whole faults: the load path does not look at fault ids.
+A write to LOAD_COMMIT commits the selected slice's fill bank. The commit
+takes no place of its own in the load buffer. It is queued behind the entries
+already taken, whatever waits there, and the write is acknowledged once it is
+queued, within the usual 16 clk_reg cycles, with load_ready low until then.
+The commit is ordered after every entry that transferred before the write's
+reg_req rose, and before every entry that transfers after its reg_ack rose.
+Entries that transfer while the write is in progress may fall on either side,
+so the host stops loading during a commit. The same holds for a write to
+LOAD_SELECT. A commit must hold whole faults: the load path does not look at
+fault ids.
+
+A commit reaches its slice once every entry taken before it has left the load
+buffer. A commit acknowledged before a strobe_sig is in the refill that the
+strobe_sig starts, unless it waits behind a closed fill bank. A second commit of a slice whose fill bank is closed, with no entry
+for the slice since the first, is a commit of an empty fill bank and changes
+nothing. Entries loaded between the two wait in the load buffer until the
+slice opens its fill bank, and the second commit then commits the bank that
+they fill.
 
 load_ready is 0 while the clk_emu domain is in reset, while a commit is being
-passed to the slice, while the load buffer is full, and once 256 entries have
-transferred for the selected slice since its last commit. It can then stay 0
-until the host commits or selects another slice. One entry per cycle is
-sustained while the selected slice has an open fill bank.
+queued, while the load buffer is full, and once 256 entries have transferred
+for the selected slice since its last commit. It can then stay 0 until the
+host commits or selects another slice. One entry per cycle is sustained while
+the selected slice has an open fill bank and the load buffer holds no entry
+for a slice whose fill bank is closed, since such entries hold back every
+entry behind them. They wait at the head of the 4-entry load buffer until
+their slice opens its fill bank, so 2 entries waiting for slice 0 let only 2
+entries for slice 1 in, although slice 1's fill bank is open.
 
 After a commit the slice makes the committed bank its drain bank as soon as
-its current drain bank is empty, and opens the other bank for filling. Until
+at most two entries of its current drain bank are left, which the slice has
+already read ahead, and opens the other bank for filling. Until
 then entries for that slice wait in the load buffer. A slice therefore holds at
 most one committed bank besides the one being drained.
 
@@ -290,10 +327,12 @@ Refill
 ~~~~~~
 
 Slots are loaded only in a refill. A refill starts when a window ends (see
-`Windows`_), and when the host writes START. At the start of a refill every
-slot of the slice retires and every copy is idle. The refill then takes one
-entry per cycle from the drain bank, switching to a committed bank when the
-drain bank is empty:
+`Windows`_), and when the host writes START. The window end reaches the slices
+4 cycles after strobe_sig, and the refill takes its first entry in the cycle
+after that. At the start of a refill every slot of the slice retires and every
+copy is idle, but for the case below. The refill then takes one entry per
+cycle from the drain bank, switching to a committed bank when the drain bank
+is empty:
 
 - An entry that continues the fault being loaded (same fault id as the entry
   before it) goes to the next free slot of that copy. Once that copy's SLOTS
@@ -307,12 +346,24 @@ drain bank is empty:
   queue is empty. That fault waits for the next refill. Entries committed
   after the refill has ended also wait.
 
+A window end or START that reaches a slice while its refill still runs
+retires every copy except the one that the refill is loading. That copy keeps
+its fault and the slots it has filled, the new refill goes on loading the
+fault's remaining entries into it, and the fault runs in the next window and
+gives its one record at that window's end. Its fired and late flags start
+again from 0. A refill that starts at strobe_sig T and takes E entries still
+runs when the window end of a strobe_sig up to T + E + 1 reaches the slice.
+For example, if that refill starts with a fault of 30 entries, a strobe_sig
+at T + 24 finds it still loading that fault. This can happen only in a
+window without segments, because of the 16 + E gap.
+
 A slot loaded while its slice has already seen a valid segment with a step at
 or beyond the slot's start, since the window end or START that began the
-refill, flags its fault's record as late. This happens only when segments
-arrive before the refill has finished, that is, below the minimum gap. Each slot is loaded in the cycle its entry is taken, so a refill of
-4 x SLOTS entries takes 4 x SLOTS cycles, and one slot refill per slice per
-cycle is sustained.
+refill, flags its fault's record as late. A slice sees a segment from the
+2nd cycle after it enters. This happens only when segments arrive before the
+refill has finished, that is, below the minimum gap. Each slot is loaded in
+the cycle its entry is taken, so a refill of 4 x SLOTS entries takes
+4 x SLOTS cycles, and one slot refill per slice per cycle is sustained.
 
 Strobes and windows
 -------------------
@@ -346,7 +397,8 @@ A window runs from the first strobe word after the previous window closed up
 to and including the cycle with strobe_valid and strobe_sig both 1. The step of
 a strobe word is the number of strobe words (strobe_valid without strobe_sig)
 earlier in the same window, so the first has step 0. The fabric numbers
-seg_in_step on the same scale.
+seg_in_step on the same scale. Steps are 16 bits wide, and a first mismatch at step
+0xFFFF would read as none, so a window holds at most 65,535 strobe words.
 
 The fabric must keep three distances:
 
@@ -354,8 +406,8 @@ The fabric must keep three distances:
   window, so that every firing of the window is in its records;
 - the next window's first valid segment comes at least 16 + E cycles after
   strobe_sig, where E is the number of queue entries that the refill takes
-  (E = 4 x SLOTS = 24 when every fault has SLOTS entries, so 40 cycles at
-  SLOTS = 6);
+  (E = 4 x SLOTS = 16 when every fault has SLOTS entries, so 32 cycles at
+  SLOTS = 4);
   STATUS.WINDOW_READY shows that every slice has finished its refill;
 - consecutive strobe_sig cycles are at least 24 cycles apart. A window that
   closes earlier than that may find the records of the previous one still
@@ -391,8 +443,10 @@ differs when any of the 32 bits differ. A copy's fault is then classified:
 
 A record is written for every copy that held a fault in the window, in
 ascending copy order, one per cycle. Copies without a fault give no record.
-The engine takes the copies' fault state in the strobe_sig cycle, so the
-refill that follows cannot change the records.
+The engine takes the copies' fault state when the window end reaches the
+slices, so every fault loaded by then is in the records, and the refill that
+the window end starts cannot change them. A copy that a running refill is
+still loading gives no record at that window end (see `Refill`_).
 
 Result record
 ~~~~~~~~~~~~~
@@ -447,8 +501,10 @@ Result record
      - reserved
      - 0.
 
-Every record also updates the class counters, and a record with a valid
-latency adds one to histogram bin ``min(latency >> HIST_SHIFT, 31)``.
+Every record that the record writer produces updates the class counters, one
+dropped for lack of buffer space included, and a record with a valid latency
+adds one to histogram bin ``min(latency >> HIST_SHIFT, 31)``. Records
+discarded by an early window end are not counted.
 
 Result drain
 ------------
@@ -472,16 +528,29 @@ Result drain
 A record transfers at a rising clk_emu edge where result_valid and
 result_ready are both 1. Once result_valid is 1 it stays 1, with result_data
 unchanged, until the record transfers. Records leave in the order in which
-they were written.
+they were written. While the drain side is idle and result_ready is 1, the
+first record of a window with R records is offered 18 + R cycles after its
+strobe_sig, because the buffers swap once the window's records are written,
+and the others follow one per cycle.
 
 The observer writes records into the active one of two result buffers of 256
-records. The buffers swap when the drain side has emptied the other buffer and
-either the active buffer holds records and no window's records are still being
-written, or the active buffer is full. The drain then
-offers every record of the newly inactive buffer. A record that finds the
-active buffer full while the other is still draining is dropped, counted in
-RECORD_DROPS, and sets OBS_STATUS.RECORD_DROP. One record per cycle is
-sustained while the host keeps result_ready at 1.
+records. The other buffer is read out into a 16-record result buffer in the
+top, which offers the records at the port. The drain side is every record
+that has left the active buffer in a swap and that the host has not yet
+taken, whether it is still in the inactive buffer, on its way to the top, in
+the top's result buffer or offered at the port. The buffers swap once every
+record of the inactive buffer has been read out into the top, even while the
+top's result buffer still holds records, and either the active buffer holds
+records and no window's records are still being written, or the active
+buffer is full. The drain then offers every record of the newly inactive
+buffer. A record that finds the active buffer full before the other has been
+read out is dropped, counted in RECORD_DROPS, and sets
+OBS_STATUS.RECORD_DROP. One record per cycle is sustained while the host
+keeps result_ready at 1.
+
+OBS_STATUS bits 21:13 count the records on the drain side. A record stays
+counted for 2 cycles after it transfers, so a read of OBS_STATUS whose
+reg_req rises after a transfer no longer counts that record.
 
 Register port
 -------------
@@ -567,7 +636,9 @@ Top, 0x0000 to 0x00FF
    * - 0x0001
      - STATUS
      - RO
-     - bit 0 WINDOW_READY: no slice is refilling. bit 1 LOAD_IDLE: the load
+     - bit 0 WINDOW_READY: no slice is refilling. A read whose reg_req
+       rises after the strobe_sig cycle, or after START is acknowledged,
+       shows the refill that it starts. bit 1 LOAD_IDLE: the load
        buffer is empty and no commit is pending. bits 7:4 FILL_OPEN: slice
        s has an open fill bank (bit 4+s).
    * - 0x0002
@@ -577,7 +648,8 @@ Top, 0x0000 to 0x00FF
    * - 0x0003
      - LOAD_COMMIT
      - WO
-     - Any write commits the selected slice's fill bank.
+     - Any write commits the selected slice's fill bank. A commit of an empty
+       fill bank, with LOAD_COUNT at 0, changes no bank.
    * - 0x0004
      - LOAD_COUNT
      - RO
@@ -587,8 +659,9 @@ Top, 0x0000 to 0x00FF
      - START
      - WO
      - Any write starts a refill in every slice. Every slot retires without a
-       record, so START is for the first window of a campaign, written while
-       no window runs.
+       record, but those of a copy that a running refill is loading (see
+       `Refill`_), so START is for the first window of a campaign, written
+       while no window runs.
    * - 0x0006
      - STEP
      - RO
@@ -607,8 +680,8 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
    * - 0x00
      - SLICE_STATUS
      - RO
-     - bits 8:0 entries in the fill bank. bits 17:9 entries left in the drain
-       bank. bit 18 fill bank open. bit 19 a committed bank waits. bit 20
+     - bits 8:0 entries in the fill bank. bits 17:9 entries left to load
+       from the drain bank, the two read ahead included. bit 18 fill bank open. bit 19 a committed bank waits. bit 20
        refill running. bits 24:21 copy c holds a fault (bit 21+c).
    * - 0x01
      - SLICE_CONFIG
@@ -626,7 +699,7 @@ Slice s, 0x1000 + 0x100 x s, s = 0 to 3
    * - 0x03
      - SLOT_COUNT
      - RO
-     - bits 2:0: SLOTS.
+     - bits 2:0: SLOTS, the number of override slots per copy, which is 4.
 
 Observer, 0x2000 to 0x20FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,14 +714,17 @@ Observer, 0x2000 to 0x20FF
    * - 0x00
      - OBS_STATUS
      - RO
-     - bit 0 OVERRUN (sticky). bit 1 RECORD_DROP (sticky). bit 2 records
-       being written. bit 3 records being drained. bits 12:4 records in the
-       active buffer. bits 21:13 records left to drain.
+     - bit 0 OVERRUN (sticky): set when a window end discards records. bit 1
+       RECORD_DROP (sticky). bit 2 records being written. bit 3 records being
+       drained, 1 while bits 21:13 are not 0. bits 12:4 records in the active
+       buffer. bits 21:13 records left to drain, those on the drain side
+       (see `Result drain`_).
    * - 0x01
      - OBS_CONTROL
      - RW
      - bit 0 FLUSH: accepted and without effect, because the buffers already
-       swap as soon as the drain side is idle; reads 0. bit 1 CLEAR, write 1: clear class counters,
+       swap as soon as the inactive buffer has been read out and no records
+       are being written; reads 0. bit 1 CLEAR, write 1: clear class counters,
        histogram, RECORD_DROPS and the sticky flags; reads 0. bits 11:8
        HIST_SHIFT, reset 0.
    * - 0x02
@@ -673,11 +749,17 @@ Observer, 0x2000 to 0x20FF
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A CLEAR in the same cycle as a record's count update wins: that record is
-  not counted.
+- All of a record's count updates take effect in one cycle: its class
+  counter, its histogram bin, BURST_COUNT in the final RTL drop, and
+  RECORD_DROPS and RECORD_DROP for a dropped record. A CLEAR in that cycle
+  wins over all of them, so a record is counted in every one or in none.
 - A read of a counter in the cycle it changes returns either value.
 - A write to SLICE_CONFIG during traffic takes effect between two segments;
-  segments within 8 cycles of its reg_ack may see either setting. A new
-  BURST is taken by faults whose first entry is loaded after its reg_ack; a
-  fault loaded while the write is in progress may take either width.
-- START during a window retires every slot of every slice without records.
+  segments that enter between the rise of reg_req and reg_ack may see either
+  setting. A new BURST is taken by faults whose first entry is loaded after
+  its reg_ack; a fault loaded while the write is in progress may take either
+  width.
+- START during a window retires every slot of every slice without records,
+  but those of a copy that a running refill is loading. The observer's window
+  carries on, so the records of faults that START loads during a window
+  include mismatches seen before it.

@@ -53,7 +53,8 @@ and on the partitions' outputs into the top's registers; 4,884 are taps;
 2,814 buffer the ports, and 1,224 repeat the ``obs_`` runs in the channels
 (``runs/top-cells.rst``).
 
-The size parameter ``SLOTS`` (override slots per copy) is accepted from 2 to 6.
+The size parameter ``SLOTS`` (override slots per copy) is 4, as planned, and
+the slice's elaboration check accepts 2 to 6.
 
 Clocks, modes and resets
 ------------------------
@@ -78,7 +79,9 @@ In ``func`` scan_en is 0 by case analysis. In ``shift`` scan_en is 1 and both
 clocks run at 100 MHz. clk_emu and clk_reg are asynchronous; the register port
 is the only crossing.
 
-Each raw reset pin feeds only a synchronizer (``fie_sync``) in its own domain.
+Each raw reset pin feeds only synchronizers (``fie_sync``): rst_reg_n the one
+of the clk_reg domain, and rst_emu_n the one of the clk_emu domain and a second
+one in the register port, where it holds reg_ack low during a clk_emu reset.
 Every other flop takes the synchronized reset as a synchronous input, because
 no ASAP7 scan flop has an asynchronous reset. The top passes its synchronized
 clk_emu reset to each partition's ``rst_emu_n`` pin through registers, and
@@ -105,7 +108,8 @@ fie_slice
      - Description
    * - clk_emu, rst_emu_n
      - in
-     - Clock; synchronous active-low reset from the top.
+     - Clock; synchronous active-low reset from the top. A partition takes
+       every input from the 3rd cycle after its rst_emu_n rises.
    * - slice_id[1:0]
      - in
      - Static slice number, tied in the top. Selects the slots' seeds.
@@ -125,23 +129,26 @@ fie_slice
      - The slice has an open fill bank.
    * - win_end
      - in
-     - One-cycle pulse: retire every slot and start a refill.
+     - One-cycle pulse: retire the copies and start a refill. A copy that a
+       running refill is loading keeps its fault.
    * - win_ready
      - out
      - No refill is running.
    * - obs_id[47:0], obs_loaded[3:0], obs_fired[3:0], obs_fire_step[63:0],
        obs_late[3:0], obs_dropped[3:0], obs_burst[7:0]
      - out
-     - Per copy c of the slice: fault id (12 bits at 12c), fault loaded,
-       fired, first-firing step (16 bits at 16c), late, dropped, burst width
-       (2 bits at 2c, 0 in the base revision).
+     - Per copy c of the slice: fault id (12 bits at 12c), fault loaded
+       (0 while a running refill is still loading it), fired, first-firing
+       step (16 bits at 16c), late, dropped, burst width (2 bits at 2c, 0 in
+       the base revision). A firing shows on obs_fired within 7 cycles of its
+       segment at the slice's pins.
    * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0]
      - in
      - Register bus request, a one-cycle pulse.
    * - rb_rvalid, rb_rdata[31:0]
      - out
      - One-cycle response to each request; read data for a read, 0 for a
-       write.
+       write. rb_rvalid comes within 8 cycles of rb_valid (2 at the slice).
    * - scan_en, scan_in[7:0], scan_out[7:0]
      - in/out
      - Scan; scan_out tied low in the RTL.
@@ -150,8 +157,8 @@ The top sends at most 256 entries to a slice between two commits. After it
 sends a commit it sends nothing more to that slice until ql_ready, sampled at
 least 8 cycles after the commit left the top, is 1. A commit reaching the
 slice closes the fill bank, and ql_ready falls at the slice's pin within 2
-cycles. If the drain bank is empty the slice swaps at once and ql_ready rises
-again.
+cycles. If at most two entries of the drain bank are left, the slice swaps at
+once and ql_ready rises again.
 
 The ``obs_`` outputs are steady within a window: they change only in a refill
 and while the fault's first firing is recorded. win_end and ``ql_`` entries that
@@ -188,6 +195,11 @@ fie_observer
      - The top's result buffer has room. The observer sends only in cycles
        in which the registered result_ready is 1. The top's buffer takes
        every record sent up to 8 cycles after it lowers result_ready.
+   * - result_taken
+     - in
+     - One-cycle pulse in the cycle after each transfer at the top's result
+       port. OBS_STATUS counts a record as left to drain until the observer
+       has registered its pulse.
    * - rb_valid, rb_we, rb_addr[7:0], rb_wdata[31:0], rb_rvalid, rb_rdata[31:0]
      - in/out
      - Register bus, as at the slice.
@@ -195,10 +207,14 @@ fie_observer
      - in/out
      - Scan; scan_out tied low in the RTL.
 
-The ``obs_`` inputs seen by the observer's snapshot must include every firing of
-segments that entered the top at least 8 cycles before strobe_sig, and must not
-yet show the refill that the same strobe_sig starts. The top's pipeline depths
-for win_end and ``obs_`` are chosen to keep both.
+The observer takes the compare state when the signature word has passed its
+compare stage, and the fault state 3 cycles later, from ``obs_`` as they stood
+at the slices in the cycle in which win_end retires the copies (4 cycles after
+strobe_sig at the top's pins). That snapshot holds every firing of segments
+that entered the top at least 8 cycles before strobe_sig and every fault loaded
+before the retire, and none of the refill that the window end starts. The
+writer's delay follows the top's pipeline depths for win_end and ``obs_``, so
+it must change with them.
 
 Register bus
 ~~~~~~~~~~~~

@@ -149,6 +149,7 @@ module fie_top (
   logic        observer_result_valid;
   logic [63:0] observer_result_data;
   logic        observer_result_ready;
+  logic        observer_result_taken;
 
   fie_top_result u_result (
     .clk_emu        (clk_emu),
@@ -158,6 +159,7 @@ module fie_top (
     .observer_valid (observer_result_valid),
     .observer_data  (observer_result_data),
     .observer_ready (observer_result_ready),
+    .observer_taken (observer_result_taken),
     .result_valid   (result_valid),
     .result_data    (result_data),
     .result_ready   (result_ready)
@@ -181,6 +183,7 @@ module fie_top (
   fie_top_register_port u_register_port (
     .clk_reg      (clk_reg),
     .rst_reg_n    (rst_reg_n),
+    .rst_emu_n    (rst_emu_n),
     .emu_running  (reset_hub_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
@@ -225,10 +228,9 @@ module fie_top (
   );
 
   // obs_ channel registers
-  // The observer sees obs_ one cycle after the slices drive them and strobe_sig one cycle after the pins,
-  // so its snapshot holds obs_ as they stood at the slices in the strobe_sig cycle. That leaves a slice
-  // 7 cycles from a segment at its pins to the firing on obs_, while the refill that win_end starts
-  // 3 cycles after strobe_sig cannot show yet.
+  // The observer sees obs_ one cycle after the slices drive them, and takes its fault snapshot from them
+  // as they stood in the cycle in which win_end retires the copies, 4 cycles after strobe_sig at the pins.
+  // The observer's writer counts on this depth.
   logic [3:0][47:0] slice_obs_id;
   logic [3:0][3:0]  slice_obs_loaded;
   logic [3:0][3:0]  slice_obs_fired;
@@ -412,6 +414,7 @@ module fie_top (
     .result_valid  (observer_result_valid),
     .result_data   (observer_result_data),
     .result_ready  (observer_result_ready),
+    .result_taken  (observer_result_taken),
     .rb_valid      (rb_valid[4]),
     .rb_we         (rb_we[4]),
     .rb_addr       (rb_addr[4]),
