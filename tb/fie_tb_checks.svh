@@ -382,6 +382,8 @@
   // clk_reg side: reset behaviour of reg_ack and reg_rdata, and the handshake
   int          reg_low_edges = 0;
   int          emu_low_reg_edges = 0;
+  bit          emu_fall_at_edge = 1'b0;
+  realtime     emu_fall_time = -1.0;
   bit          reg_checks_on = 1'b0;
   logic        last_reg_ack = 1'b0;
   logic [31:0] rdata_hold = '0;
@@ -393,9 +395,21 @@
     ack_rise_time = $realtime;
   end
 
+  always @(negedge rst_emu_n) begin
+    emu_fall_time = $realtime;
+  end
+
+  // the last clk_reg edge with rst_emu_n low at which reg_ack may rise
+  function automatic int last_ack_edge_in_reset();
+    return EMU_RESET_ACK_EDGES + int'(emu_fall_at_edge);
+  endfunction
+
   always @(posedge clk_reg) begin
     if (rst_emu_n !== 1'b1) begin
       emu_low_reg_edges++;
+      if (emu_low_reg_edges == 1) begin
+        emu_fall_at_edge = emu_fall_time == $realtime;
+      end
     end else if (emu_ready) begin
       emu_low_reg_edges = 0;
     end
@@ -431,8 +445,9 @@
         if (reg_ack !== 1'b1 && last_reg_ack === 1'b1 && reg_req === 1'b1 && emu_low_reg_edges == 0) begin
           fail("reg_ack fell while reg_req was high");
         end
-        if (emu_low_reg_edges > EMU_RESET_ACK_LOW && !emu_ready && reg_ack !== 1'b0) begin
-          fail("reg_ack is not 0 while the clk_emu domain is in reset");
+        // reg_ack here is the value of the edge before
+        if (emu_low_reg_edges > last_ack_edge_in_reset() + 1 && !emu_ready && reg_ack !== 1'b0) begin
+          fail($sformatf("reg_ack is not 0 after clk_reg edge %0d of a clk_emu reset", emu_low_reg_edges - 1));
         end
         if ($isunknown(reg_ack)) begin
           fail("reg_ack is unknown");

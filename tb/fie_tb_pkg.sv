@@ -44,14 +44,13 @@ package fie_tb_pkg;
   localparam int REG_RESET_CYCLES = 8;
   localparam int EMU_RECOVERY     = 8;
 
-  // A reg_ack that the host sees more than this many clk_emu cycles after rst_emu_n falls must
-  // answer an access performed after the reset, not one that the reset has undone.
-  localparam int EMU_RESET_LAST_ACK = 5;
-
   // register port limits, in clk_reg cycles
   localparam int ACK_RISE_LIMIT     = 16;
   localparam int ACK_FALL_LIMIT     = 8;
-  localparam int EMU_RESET_ACK_LOW  = 4;
+  // Of the clk_reg edges at which rst_emu_n is low, reg_ack can rise only at the first, and at the
+  // second when rst_emu_n fell at the very time of the first, where the synchronizer's first stage
+  // takes it a cycle late.
+  localparam int EMU_RESET_ACK_EDGES = 1;
   localparam int REG_RESET_OUTPUT_0 = 3;
 
   localparam logic [15:0] NO_STEP = 16'hFFFF;

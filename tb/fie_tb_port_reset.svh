@@ -1,7 +1,7 @@
   // Register port across resets and behind a held commit
 
   // A write held by the host until reg_ack, with rst_emu_n falling offset clk_emu cycles after
-  // reg_req rose. A reg_ack that the host sees within EMU_RESET_LAST_ACK cycles of the fall answers
+  // reg_req rose. A reg_ack that rises before the fall or at the first clk_reg edge after it answers
   // a write performed before the reset, which the reset undoes. A later one must not come while
   // the domain is in reset, and must find the write in effect once it is out.
   task automatic write_across_reset(string name, logic [15:0] address, logic [31:0] value, logic [31:0] reset_value,
@@ -13,6 +13,7 @@
     realtime release_time;
     realtime seen_time;
     real after;
+    bit performed_early;
     string what;
     what = $sformatf("reset_write, rst_emu_n low %0d clk_emu cycles after reg_req of %s", offset, name);
     wrong = 1'b0;
@@ -31,8 +32,9 @@
     join
     seen_time = ack_time;
     after = (seen_time - fall_time) / emu_period;
+    performed_early = performed_before(fall_time);
     reg_read(address, result);
-    if (seen_time <= fall_time + EMU_RESET_LAST_ACK * emu_period) begin
+    if (performed_early) begin
       if (result !== reset_value) begin
         fail($sformatf("%s: acknowledged %0.1f cycles after the fall, before the reset, and reads %0h afterwards, not its reset value %0h",
                        what, after, result, reset_value));

@@ -51,11 +51,11 @@
     check_latency_figure();
   endtask
 
-  // the outcome of an access that a clk_emu reset met: performed before the reset
-  // (acknowledged before the fall or within the acknowledge's last 4 clk_reg cycles)
-  // or held and performed after it
+  // The outcome of an access that a clk_emu reset met: performed before the reset when reg_ack
+  // rose before the fall or at a clk_reg edge where it still may, otherwise held and performed
+  // after it. The host sees reg_ack one edge after it rises.
   function automatic bit performed_before(realtime fall_time);
-    return ack_time < fall_time || (ack_reset_edges >= 1 && ack_reset_edges <= EMU_RESET_ACK_LOW);
+    return ack_time < fall_time || (ack_reset_edges >= 1 && ack_reset_edges <= last_ack_edge_in_reset() + 1);
   endfunction
 
   // Each reset asserted in every cycle of a register access, from reg_req rising until
