@@ -196,11 +196,11 @@
   // Before any window and before START, slice 0 takes two faults of five entries and a commit,
   // which becomes its drain bank, then two more and a commit, which waits, so its fill bank is
   // closed. A fault of two entries then waits in the load buffer, and LOAD_COMMIT is written four
-  // times. A commit that waits HELD_LIMIT clk_reg cycles counts as held; a clk_reg reset then ends
-  // the access, and a read of ID in the first cycle after it must be answered. START must be
-  // acknowledged either way, and every fault must then run and give one record.
+  // times. Each commit must be acknowledged as any access is. One that is not counts as held; a
+  // clk_reg reset then ends the access, and a read of ID in the first cycle after it must be
+  // answered. START must be acknowledged either way, and every fault must then run and give one
+  // record.
   localparam logic [9:0] COMMIT_INDEX = 10'd555;
-  localparam int HELD_LIMIT = 64;
 
   task automatic run_commit_held();
     logic [31:0] value;
@@ -228,12 +228,15 @@
     commits = 0;
     acked = 1'b1;
     while (acked && commits < 4) begin
-      access_within(1'b1, ADDR_LOAD_COMMIT, 32'h1, HELD_LIMIT, acked);
+      // the edge count of reg_access, which fails an access on the 17th edge without reg_ack
+      access_within(1'b1, ADDR_LOAD_COMMIT, 32'h1, ACK_RISE_LIMIT + 1, acked);
       commits += acked;
     end
     $display("fie_tb: commit_held, %0d of 4 commits behind the closed fill bank acknowledged", commits);
 
     if (!acked) begin
+      fail($sformatf("commit_held: commit %0d behind the closed fill bank had no reg_ack within %0d clk_reg cycles",
+                     commits + 1, ACK_RISE_LIMIT));
       reg_step();
       rst_reg_n = 1'b0;
       reg_step();
