@@ -86,8 +86,7 @@ window, so the model's order of records cannot stand for it. The bench keeps
 the outputs and records of such a test (scoreboard mode ``CHECK_PORTS``), and
 the test requires one record for every fault it loaded, from a copy of the
 fault's slice, and no record of anything else. ``drain_status`` checks its
-records against the model, as the older tests do. The frozen RTL fails every
-one of these tests.
+records against the model, as the older tests do.
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +124,11 @@ one of these tests.
    * - ``reset_write``
      - ``reset_reg``, seed 13
      - Writes of LOAD_SELECT and of SLICE_CONFIG 1 with rst_emu_n falling 17
-       to 23 clk_emu cycles after reg_req rose. A reg_ack that the host sees
-       more than 5 clk_emu cycles after the fall (``EMU_RESET_LAST_ACK``)
-       must not come while the domain is in reset, and must find the write
-       in effect afterwards. An earlier one answers a write that the reset
-       undoes.
+       to 23 clk_emu cycles after reg_req rose. A reg_ack that rose before
+       the fall, or at the first clk_reg edge at which rst_emu_n is low,
+       answers a write that the reset undoes. Any later one must not come
+       while the domain is in reset, and must find the write in effect
+       afterwards.
    * - ``reset_after_ack``
      - ``reset_reg``, seed 14
      - A read of SLOT_COUNT 1 whose reg_req stays up 12 clk_reg cycles past
@@ -139,9 +138,10 @@ one of these tests.
    * - ``commit_held``
      - ``reset_reg``, seed 15
      - Before START, slice 0 has a drain bank, a waiting bank and two entries
-       in the load buffer, and takes four more commits. A commit held for 64
-       clk_reg cycles is cut off by a clk_reg reset, after which a read of ID
-       in the first clk_reg cycle must be answered. START must then be
+       in the load buffer, and takes four more commits. Each must be
+       acknowledged within 16 clk_reg cycles. One that is not fails the
+       test and is cut off by a clk_reg reset, after which a read of ID in
+       the first clk_reg cycle must be answered. START must then be
        acknowledged, and all five faults must give one record each.
    * - ``clear_drops``
      - ``reset_reg``, seed 16
@@ -165,12 +165,21 @@ one of these tests.
        entries forces four bits, counts the fifth in DROP_COUNT and sets
        dropped in its record.
 
+Two checks of every run hold reg_ack to the interface's rule for a clk_emu
+reset. The clk_reg monitor requires reg_ack to be 0 from the second clk_reg
+edge at which rst_emu_n is low until the domain is out of reset. Where
+rst_emu_n falls at the very time of a clk_reg edge, the synchronizer may take
+it an edge late, so the monitor then allows one edge more
+(``EMU_RESET_ACK_EDGES`` gives the first case). The reset sweep of
+``reset_crossing`` and ``reset_write`` count an access as performed before
+the reset only when its reg_ack rose before the fall or at an edge where it
+still may, and otherwise require it to be performed after the reset.
+
 Run cycles
 ----------
 
 The tests that follow another went to the shorter runs of the list. Each
-run's cycles, test by test, are these, with the port tests as they run on the
-frozen RTL:
+run's cycles, test by test, are these:
 
 .. list-table::
    :header-rows: 1
@@ -179,30 +188,29 @@ frozen RTL:
      - Base revision
      - Final RTL drop
    * - ``model_basic`` then ``flip_octet``, ``slot_rates``, ``slot_count``
-     - 4,053 + 23,203 + 1,430 + 1,648
+     - 4,068 + 14,863 + 1,434 + 1,678
      - 4,343 + 83,808 + 1,430 + 1,648
    * - ``model_campaign`` then ``late``
-     - 6,888 + 4,743
+     - 6,763 + 4,705
      - 7,178 + 4,968
    * - ``reset_reg`` then ``load_select``, ``reset_write``,
        ``reset_after_ack``, ``commit_held``, ``clear_drops``
-     - 7,198 + 8,483 + 2,863 + 2,363 + 1,218 + 24,318
+     - 6,638 + 8,488 + 3,173 + 2,468 + 1,287 + 24,369
      - 7,643 + 8,708 + 2,863 + 2,363 + 1,218 + 24,318
    * - ``reset_min`` then ``refill_lost``, ``refill_split``
-     - 33,683 + 9,339 + 4,295
+     - 33,633 + 9,499 + 4,378
      - 36,623 + 9,339 + 4,295
    * - ``reset_crossing`` seed 9 then ``refill_overrun``, ``drain_status``
-     - 25,928 + 10,668 + 3,627
+     - 26,108 + 11,503 + 3,651
      - 51,530 + 10,668 + 3,627
 
 Each test that follows another takes the same number of cycles as it does
 alone, and the bench spends a few more between the tests to reach the clocks'
-phase of time 0. ``commit_held`` ends where the frozen RTL first fails it.
-In sign-off's bench check of the base revision the twelve runs took 23 s
-together on a shared machine, inside the 40 s that sign-off allows. The port
-tests take 0.05 s to 0.6 s each, 2 s in all, of which ``clear_drops`` takes
-0.6 s. They add about 75 s to the build, all in the translation to C++ (187 s
-against 112 s without them), so that the bench check took 378 s against 304 s.
+phase of time 0. In sign-off's bench check of the base revision the twelve
+runs took 20 s together on a shared machine, inside the 40 s that sign-off
+allows. The port tests take 0.06 s to 1.1 s each, about 2.6 s in all, of which
+``clear_drops`` takes 1.1 s and ``refill_overrun`` 0.5 s. Most of the bench
+check's 377 s goes to the build, 171 s of it to the translation to C++.
 
 Extra bench
 -----------
