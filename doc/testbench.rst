@@ -189,20 +189,20 @@ run's cycles, test by test, are these:
      - Final RTL drop
    * - ``model_basic`` then ``flip_octet``, ``slot_rates``, ``slot_count``
      - 4,068 + 14,863 + 1,434 + 1,678
-     - 4,343 + 83,808 + 1,430 + 1,648
+     - 4,358 + 50,418 + 1,434 + 1,678
    * - ``model_campaign`` then ``late``
      - 6,763 + 4,705
-     - 7,178 + 4,968
+     - 7,053 + 4,930
    * - ``reset_reg`` then ``load_select``, ``reset_write``,
        ``reset_after_ack``, ``commit_held``, ``clear_drops``
      - 6,638 + 8,488 + 3,173 + 2,468 + 1,287 + 24,369
-     - 7,643 + 8,708 + 2,863 + 2,363 + 1,218 + 24,318
+     - 7,793 + 8,713 + 3,173 + 2,468 + 1,287 + 24,369
    * - ``reset_min`` then ``refill_lost``, ``refill_split``
      - 33,633 + 9,499 + 4,378
-     - 36,623 + 9,339 + 4,295
+     - 36,558 + 9,499 + 4,378
    * - ``reset_crossing`` seed 9 then ``refill_overrun``, ``drain_status``
      - 26,108 + 11,503 + 3,651
-     - 51,530 + 10,668 + 3,627
+     - 51,830 + 11,520 + 3,659
 
 Each test that follows another takes the same number of cycles as it does
 alone, and the bench spends a few more between the tests to reach the clocks'
