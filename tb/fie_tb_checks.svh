@@ -20,14 +20,19 @@
   bit emu_ready = 1'b0;
   bit emu_reset_acted = 1'b0;
 
-  // scoreboard mode: the bench's model, or the model's vectors
+  // scoreboard mode: the bench's model, the model's vectors, or the test's own checks of the
+  // segment outputs and records, which the bench keeps for it
   typedef enum int {
     CHECK_MODEL,
-    CHECK_VECTORS
+    CHECK_VECTORS,
+    CHECK_PORTS
   } check_mode_t;
 
   check_mode_t check_mode = CHECK_MODEL;
   logic [1023:0] vector_segments [$];
+
+  logic [1023:0] port_outputs [$];
+  logic [63:0]   port_records [$];
 
   // segments on their way through the engine
   typedef struct {
@@ -35,6 +40,7 @@
     logic [1023:0] expected;
     logic [1023:0] care;
     int            tag;
+    bit            kept;
   } pending_t;
 
   pending_t      pending [$];
@@ -257,7 +263,12 @@
         entry.cycle = emu_cycle;
         entry.care = '1;
         entry.tag = -1;
-        if (check_mode == CHECK_VECTORS) begin
+        entry.kept = 1'b0;
+        if (check_mode == CHECK_PORTS) begin
+          entry.expected = seg_in_data;
+          entry.care = '0;
+          entry.kept = 1'b1;
+        end else if (check_mode == CHECK_VECTORS) begin
           if (vector_segments.size() == 0) begin
             fail("more valid segments than lines in seg_expect");
             entry.expected = seg_in_data;
@@ -292,7 +303,12 @@
       end
 
       if (result_valid === 1'b1 && result_ready === 1'b1) begin
-        check_record(result_data);
+        if (check_mode == CHECK_PORTS) begin
+          port_records.push_back(result_data);
+          records_received++;
+        end else begin
+          check_record(result_data);
+        end
         if (emu_cycle - record_burst_last > 4) begin
           close_record_burst();
           record_burst_first = emu_cycle;
@@ -342,6 +358,9 @@
       if (entry.tag >= 0) begin
         probe_observe(entry.tag, seg_out_data);
       end
+      if (entry.kept) begin
+        port_outputs.push_back(seg_out_data);
+      end
       last_out = seg_out_data;
       out_defined = 1'b1;
     end else if (out_defined && seg_out_data !== last_out) begin
@@ -363,13 +382,34 @@
   // clk_reg side: reset behaviour of reg_ack and reg_rdata, and the handshake
   int          reg_low_edges = 0;
   int          emu_low_reg_edges = 0;
+  bit          emu_fall_at_edge = 1'b0;
+  realtime     emu_fall_time = -1.0;
   bit          reg_checks_on = 1'b0;
   logic        last_reg_ack = 1'b0;
   logic [31:0] rdata_hold = '0;
 
+  // when reg_ack last rose at the pin
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  always @(negedge rst_emu_n) begin
+    emu_fall_time = $realtime;
+  end
+
+  // the last clk_reg edge with rst_emu_n low at which reg_ack may rise
+  function automatic int last_ack_edge_in_reset();
+    return EMU_RESET_ACK_EDGES + int'(emu_fall_at_edge);
+  endfunction
+
   always @(posedge clk_reg) begin
     if (rst_emu_n !== 1'b1) begin
       emu_low_reg_edges++;
+      if (emu_low_reg_edges == 1) begin
+        emu_fall_at_edge = emu_fall_time == $realtime;
+      end
     end else if (emu_ready) begin
       emu_low_reg_edges = 0;
     end
@@ -405,8 +445,9 @@
         if (reg_ack !== 1'b1 && last_reg_ack === 1'b1 && reg_req === 1'b1 && emu_low_reg_edges == 0) begin
           fail("reg_ack fell while reg_req was high");
         end
-        if (emu_low_reg_edges > EMU_RESET_ACK_LOW && !emu_ready && reg_ack !== 1'b0) begin
-          fail("reg_ack is not 0 while the clk_emu domain is in reset");
+        // reg_ack here is the value of the edge before
+        if (emu_low_reg_edges > last_ack_edge_in_reset() + 1 && !emu_ready && reg_ack !== 1'b0) begin
+          fail($sformatf("reg_ack is not 0 after clk_reg edge %0d of a clk_emu reset", emu_low_reg_edges - 1));
         end
         if ($isunknown(reg_ack)) begin
           fail("reg_ack is unknown");

@@ -29,6 +29,7 @@ package fie_tb_pkg;
   localparam int SLICES         = 4;
   localparam int COPIES         = 16;
   localparam int MAX_SLOTS      = 6;
+  localparam int PLANNED_SLOTS  = 4;
   localparam int BANK_ENTRIES   = 256;
   localparam int BUFFER_RECORDS = 256;
   localparam int SEG_LATENCY    = 7;
@@ -36,6 +37,7 @@ package fie_tb_pkg;
   // distances the fabric keeps, in clk_emu cycles
   localparam int SIG_AFTER_SEGMENT = 8;
   localparam int SEGMENT_AFTER_SIG = 16;
+  localparam int SIG_SPACING       = 24;
 
   // reset lengths and recovery
   localparam int EMU_RESET_CYCLES = 40;
@@ -45,7 +47,10 @@ package fie_tb_pkg;
   // register port limits, in clk_reg cycles
   localparam int ACK_RISE_LIMIT     = 16;
   localparam int ACK_FALL_LIMIT     = 8;
-  localparam int EMU_RESET_ACK_LOW  = 4;
+  // Of the clk_reg edges at which rst_emu_n is low, reg_ack can rise only at the first, and at the
+  // second when rst_emu_n fell at the very time of the first, where the synchronizer's first stage
+  // takes it a cycle late.
+  localparam int EMU_RESET_ACK_EDGES = 1;
   localparam int REG_RESET_OUTPUT_0 = 3;
 
   localparam logic [15:0] NO_STEP = 16'hFFFF;
