@@ -2,7 +2,7 @@ Rorqual-FIE integration
 =======================
 
 Rorqual-FIE is placed on the chip as one hard block, ``fie_top``, of
-91.53 x 621.27 um in ASAP7, with clk_emu at 1.0 GHz. Inside it, four copies of
+87.48 x 586.17 um in ASAP7, with clk_emu at 1.0 GHz. Inside it, four copies of
 the slice partition ``fie_slice`` (``u_slice0`` to ``u_slice3``) and one
 observer ``fie_observer`` (``u_observer``) are stacked north to south, and
 each partition holds two 256x64 SRAMs. The segment lanes of a slice enter on
@@ -16,15 +16,10 @@ The block comes in two revisions. The base revision is the frozen RTL. The
 final RTL drop adds burst flips, and is built from ``eco/drop/*.patch`` with
 the same scripts, outline and pins. Sign-off holds the drop's ports, pins, pin
 order and outline equal to those of the base layout, so one chip floorplan
-serves either revision. Every measured figure below comes from the release
-run of commit d1354d9 (release 1.3): ``make signoff SIGNOFF_FLAGS=--release``
-from a fresh clone, which builds and signs off both revisions
-(``runs/release-1.3.rst``). Release 1.3 has the layouts of every level of
-release 1.2 (commit 20ebdf5), the same outline and the same pins, and
-differs from it in the testbench alone. Release 1.2 has the partitions'
-layouts, the outline and the pins of releases 1.0 and 1.1; its tops are laid
-out again with a power grid whose via stacks from the rails to the M7 straps
-are one cut wide (``runs/top-grid.rst``).
+serves either revision. Every measured figure below comes from the record
+run at commit b000ab7, which lays out and signs off every level of both
+revisions. The slice's own sign-off ran at commit d14a98c, whose slice layout
+is the same.
 
 Views
 -----
@@ -116,29 +111,29 @@ and track grid so that every partition pin meets a track, with a halo of
      - Core (um)
      - Lower-left corner in fie_top (um)
    * - fie_top
-     - 91.53 x 621.27 (56,865 um2)
-     - 90.45 x 620.19, margin 0.54
+     - 87.48 x 586.17 (51,278 um2)
+     - 86.40 x 585.09, margin 0.54
      - n/a
    * - fie_slice, u_slice0
-     - 71.55 x 112.86
-     - 69.39 x 110.70, margin 1.08
-     - 9.936, 493.440
+     - 65.72 x 103.68
+     - 63.56 x 101.52, margin 1.08
+     - 9.936, 467.520
    * - fie_slice, u_slice1
-     - 71.55 x 112.86
-     - 69.39 x 110.70, margin 1.08
-     - 9.936, 370.560
+     - 65.72 x 103.68
+     - 63.56 x 101.52, margin 1.08
+     - 9.936, 353.856
    * - fie_slice, u_slice2
-     - 71.55 x 112.86
-     - 69.39 x 110.70, margin 1.08
-     - 9.936, 247.680
+     - 65.72 x 103.68
+     - 63.56 x 101.52, margin 1.08
+     - 9.936, 240.192
    * - fie_slice, u_slice3
-     - 71.55 x 112.86
-     - 69.39 x 110.70, margin 1.08
-     - 9.936, 124.800
+     - 65.72 x 103.68
+     - 63.56 x 101.52, margin 1.08
+     - 9.936, 126.528
    * - fie_observer, u_observer
-     - 68.04 x 107.73
-     - 65.88 x 105.57, margin 1.08
-     - 9.936, 7.104
+     - 67.50 x 107.73
+     - 65.88 x 106.11, margin 0.81
+     - 9.936, 6.912
 
 The top's own cells fill the areas round the stack:
 
@@ -154,7 +149,7 @@ The top's own cells fill the areas round the stack:
        counter, and the ``rb_`` channel registers beside their partitions'
        ``rb_`` pins
    * - East column
-     - 10 um
+     - 10 um beside the observer and 11.8 um beside the narrower slices
      - Output port registers, the result path
    * - North strip
      - 15 um
@@ -163,7 +158,7 @@ The top's own cells fill the areas round the stack:
      - 7 um
      - Scan ports and the chains' last top flops
    * - Channels
-     - 10.02 um between slices, 9.97 um above the observer
+     - 9.98 um between slices, 11.89 um above the observer
      - Pipeline registers of win_end and ``obs_``, and the ``obs_``
        repeaters
 
@@ -204,7 +199,7 @@ from the lower-left corner of the die.
      - 256
      - west
      - M4
-     - 495.0 to 604.7
+     - 469.1 to 569.6
      - Bit 0 at the north end, rising southward, so that copy 0 of the
        slice takes the northmost quarter
    * - Lanes in, slice 1
@@ -212,56 +207,56 @@ from the lower-left corner of the die.
      - 256
      - west
      - M4
-     - 372.2 to 481.8
+     - 355.5 to 456.0
      - As slice 0
    * - Lanes in, slice 2
      - seg_in_data[767:512]
      - 256
      - west
      - M4
-     - 249.3 to 359.0
+     - 241.8 to 342.3
      - As slice 0
    * - Lanes in, slice 3
      - seg_in_data[1023:768]
      - 256
      - west
      - M4
-     - 126.4 to 236.1
+     - 128.1 to 228.6
      - As slice 0
    * - Lanes out, slice 0
      - seg_out_data[255:0]
      - 256
      - east
      - M6
-     - 495.0 to 604.8
+     - 469.1 to 569.6
      - As the lanes in
    * - Lanes out, slice 1
      - seg_out_data[511:256]
      - 256
      - east
      - M6
-     - 372.1 to 481.9
+     - 355.4 to 456.0
      - As the lanes in
    * - Lanes out, slice 2
      - seg_out_data[767:512]
      - 256
      - east
      - M6
-     - 249.2 to 359.0
+     - 241.7 to 342.3
      - As the lanes in
    * - Lanes out, slice 3
      - seg_out_data[1023:768]
      - 256
      - east
      - M6
-     - 126.4 to 236.1
+     - 128.1 to 228.6
      - As the lanes in
    * - Strobe words, beside the observer
      - strobe_copy[511:0]
      - 512
      - west
      - M4
-     - 8.4 to 113.5
+     - 7.9 to 113.6
      - Copy 0 in the northmost sixteenth, bit 0 of each word at the north
        end of its sixteenth
    * - Strobe control, beside the observer
@@ -269,7 +264,7 @@ from the lower-left corner of the die.
      - 34
      - west
      - M6
-     - 58.1 to 70.0
+     - 57.9 to 69.8
      - strobe_golden[31] north, down to strobe_golden[0], then strobe_valid
        and strobe_sig
    * - Segment control and load, mid-west
@@ -278,7 +273,7 @@ from the lower-left corner of the die.
      - 93
      - west
      - M4 and M6 alternating
-     - 345.8 to 385.3
+     - 329.1 to 368.7
      - South to north in the order listed, centred on the channel between
        slices 1 and 2
    * - Engine clock and reset
@@ -286,14 +281,14 @@ from the lower-left corner of the die.
      - 2
      - west
      - M4
-     - 310.1, 311.1
+     - 292.6, 293.6
      - clk_emu south of rst_emu_n, at the middle of the die
    * - Results, beside the observer
      - result_valid, result_data[63:0], result_ready
      - 66
      - east
      - M6
-     - 41.0 to 81.0
+     - 41.4 to 80.8
      - result_valid north, result_data[63] down to result_data[0], then
        result_ready
    * - Register port
@@ -302,14 +297,14 @@ from the lower-left corner of the die.
      - 85
      - north
      - M5
-     - 4.5 to 87.0
+     - 4.4 to 83.0
      - West to east in the order listed, bus bits rising eastward
    * - Scan chains
      - scan_in[7:0], scan_out[7:0]
      - 16
      - south
      - M5
-     - 15.1 to 72.8
+     - 14.8 to 72.5
      - scan_in[k] and scan_out[k] side by side under the observer's
        scan_out[k], chain 0 westmost
    * - Scan enable
@@ -317,7 +312,7 @@ from the lower-left corner of the die.
      - 1
      - south
      - M5
-     - 45.8
+     - 43.7
      - Middle of the edge
    * - Supplies
      - VDD, VSS
@@ -424,11 +419,11 @@ own side.
      -
 
 The scan ports get only a quarter of the func cycle, because each chain
-starts at the south edge and takes its first register at the north end, some
-600 um away. In shift every port has 4,000 ps outside and a minimum of 0,
-against its own clock. Sign-off times every input driven by
-BUFx2_ASAP7_75t_L and every output loaded with 5 fF. On-chip variation is 5%
-early and late on cells and nets.
+starts at the south edge and takes its first register at the north end,
+nearly the die's full 586 um away. In shift every port has 4,000 ps outside
+and a minimum of 0, against its own clock. Sign-off times every input driven
+by BUFx2_ASAP7_75t_L and every output loaded with 5 fF. On-chip variation is
+5% early and late on cells and nets.
 
 Clocks
 ------
@@ -443,13 +438,13 @@ Clocks
      - Uncertainty, setup / hold, func (ps)
      - Reaches
    * - clk_emu
-     - west, M4, y 310.1
+     - west, M4, y 292.6
      - 1.000 ns
      - 10 ns
      - 30 / 8
      - the top and every partition
    * - clk_reg
-     - north, M5, x 4.5
+     - north, M5, x 4.4
      - 5.000 ns
      - 10 ns
      - 150 / 8
@@ -475,7 +470,9 @@ In scan shift the tester runs both clocks at 100 MHz in step, so the chains
 pass between clk_emu and clk_reg as timed paths. The clk_reg tree is shorter
 than clk_emu's, so after the tree is built, delay buffers (BUFx4f_ASAP7_75t_L)
 are put at clk_reg's root until its mean arrival lies within 8 ps of
-clk_emu's at the fast corner (``flow/fie_top/clock_tree_post.tcl``). The
+clk_emu's at the fast corner as the tree step measures it
+(``flow/fie_top/clock_tree_post.tcl``). Sign-off reads the routed tops' mean
+arrivals 14 ps apart in the base revision and 10 ps in the drop. The
 paths from clk_emu into clk_reg then hold without delay cells of their own.
 The chip must therefore bring both clocks to the block's pins in phase during
 shift, and any skew between the two pins comes out of the shift-mode hold
@@ -489,29 +486,29 @@ slack in the table below.
      - Base
      - Drop
    * - clk_emu insertion delay, pin to mean register arrival, func, slow
-     - 0.343
-     - 0.389
+     - 0.339
+     - 0.356
    * - clk_emu insertion delay, func, fast
-     - 0.216
-     - 0.240
+     - 0.210
+     - 0.221
    * - clk_reg insertion delay, func, slow
-     - 0.357
-     - 0.397
+     - 0.334
+     - 0.360
    * - clk_emu mean arrival, shift, fast
-     - 0.216
-     - 0.240
+     - 0.210
+     - 0.221
    * - clk_reg mean arrival, shift, fast
-     - 0.209
-     - 0.233
+     - 0.196
+     - 0.211
    * - Hold slack, shift, fast
-     - +0.0092
-     - +0.0065
+     - +0.0087
+     - +0.0076
    * - fie_slice's own insertion delay, func, slow
-     - 0.202
-     - 0.184
+     - 0.193
+     - 0.183
    * - fie_observer's own insertion delay, func, slow
-     - 0.170
-     - 0.185
+     - 0.169
+     - 0.169
 
 Resets
 ------
@@ -603,9 +600,9 @@ to west and on M9 north to south. The block's supply pins are its M9 straps.
 Each partition's grid ends in M6 supply pins, which meet the top's M7 straps.
 The settings are in ``flow/fie_top/pdn.tcl`` and ``flow/scripts/pdn.tcl``.
 
-The IR-drop figures assume a bump grid of 2 columns by 16 rows at a 40 um
-pitch, centred on the die. Bump centres are at x 25.765 and 65.765 um and at
-y 10.635 + 40k um for k from 0 to 15. VDD and VSS alternate along each row
+The IR-drop figures assume a bump grid of 2 columns by 15 rows at a 40 um
+pitch, centred on the die. Bump centres are at x 23.74 and 63.74 um and at
+y 13.085 + 40k um for k from 0 to 14. VDD and VSS alternate along each row
 and each column, with VDD at the south-west bump. Each bump feeds the analysis
 at points on its own M9 straps under a 16 um pad, at its centre and 6 um north
 and south of it (``flow/fie_top/power_sources.toml``, written by the power
@@ -630,26 +627,26 @@ SRAM at 3 mW. Every drop and power figure is therefore an estimate.
      - Power, drop (mW)
    * - fie_top
      - 2
-     - 1.18
-     - 1.18
-     - 102.1
-     - 102.5
+     - 1.20
+     - 1.20
+     - 98.0
+     - 98.2
    * - fie_slice
      - 1
-     - 0.55
-     - 0.30
-     - 19.6
-     - 19.7
+     - 0.31
+     - 0.37
+     - 18.6
+     - 18.7
    * - fie_observer
      - 1
-     - 0.31
-     - 0.31
+     - 0.30
+     - 0.30
      - 14.6
-     - 14.6
+     - 14.8
    * - Block, top plus the worse partition
      - 3
-     - 1.72
-     - 1.49
+     - 1.51
+     - 1.57
      -
      -
 
@@ -706,20 +703,20 @@ in step.
      - Base
      - Drop
    * - fie_slice, flops per chain
-     - 648 to 649
-     - 683 to 684
+     - 547 to 548
+     - 570 to 571
    * - fie_observer, flops per chain
-     - 587 to 588
-     - 605 to 605
+     - 589 to 590
+     - 606 to 607
    * - fie_top, the top's own flops per chain
-     - 715 to 721
-     - 716 to 721
+     - 718 to 724
+     - 719 to 723
    * - fie_top, clk_reg flops on chain 0
-     - 123
-     - 123
+     - 126
+     - 126
    * - fie_top, flops on the longest chain, partitions included
-     - 3,906
-     - 4,063
+     - 3,506
+     - 3,614
 
 Final RTL drop
 --------------
@@ -846,45 +843,45 @@ core less the SRAMs, which the final netlist of each partition must bring to
      - fie_top, base
      - fie_top, drop
    * - Setup slack (ns)
-     - +0.2223
-     - +0.2560
-     - +0.3166
-     - +0.3124
-     - +0.1149
-     - +0.1002
+     - +0.2364
+     - +0.2649
+     - +0.3144
+     - +0.3212
+     - +0.0847
+     - +0.1038
    * - Hold slack (ns)
-     - +0.0088
-     - +0.0099
-     - +0.0097
-     - +0.0077
-     - +0.0092
-     - +0.0065
+     - +0.0098
+     - +0.0073
+     - +0.0083
+     - +0.0093
+     - +0.0087
+     - +0.0076
    * - Port registers, farthest from the mean arrival (ns)
-     - 0.0076
-     - 0.0056
-     - 0.0085
-     - 0.0053
-     - 0.0234
-     - 0.0153
+     - 0.0089
+     - 0.0080
+     - 0.0091
+     - 0.0068
+     - 0.0265
+     - 0.0239
    * - Clock slew at registers, typical (ps, at most 60)
-     - 27.4
-     - 23.5
-     - 26.7
-     - 26.9
-     - 25.6
+     - 26.3
      - 22.4
+     - 29.7
+     - 24.0
+     - 26.6
+     - 25.3
    * - Placed cells, taps left out
-     - 18,420
-     - 19,398
-     - 17,734
-     - 18,020
-     - 26,373
-     - 26,383
+     - 14,793
+     - 15,418
+     - 17,750
+     - 17,976
+     - 25,874
+     - 25,862
    * - Utilization (%)
-     - 52.1
-     - 55.2
-     - 53.5
-     - 54.6
+     - 52.5
+     - 55.1
+     - 53.0
+     - 54.9
      - n/a
      - n/a
    * - Router violations
@@ -922,12 +919,12 @@ at their typical view, so it is an estimate.
    * - Own check
      - Base
      - Drop
-   * - Flat timing, slow corner, setup / hold (ps)
-     - +116.2 / +23.3
-     - +101.8 / +19.4
-   * - Flat timing, fast corner, setup / hold (ps)
-     - +253.5 / +9.1
-     - +244.7 / +7.5
+   * - Flat timing, slow corner, setup / hold (ps), at commit 5c6c39c
+     - +82.7 / +22.9
+     - +101.1 / +25.9
+   * - Flat timing, fast corner, setup / hold (ps), at commit 5c6c39c
+     - +230.5 / +8.3
+     - +242.6 / +9.8
    * - Scan shift, all chains of all levels
      - passed, 8 chains at every level
      - passed, 8 chains at every level
@@ -943,8 +940,8 @@ What was not checked
 
 ASAP7 has no sign-off decks, so sign-off runs the flow's DRC deck on a sample
 of each die. A die of more than 36 windows of 10 um is checked on 36 windows
-or a fifth of them, whichever is more, and the recorded runs of the top drew
-126 of its 630 windows. Markers in the rules that stock ASAP7 blocks also
+or a fifth of them, whichever is more, and the runs of the top drew 107 of
+its 531 windows. Markers in the rules that stock ASAP7 blocks also
 break are counted and not judged. These are rules on the kit's own cells, their
 abutment and the vias onto their pins (M1.S.2 and LIG.S.4-5 among them), wire
 rules that the technology LEF does not give the router, and the via arrays of
@@ -958,28 +955,28 @@ supply grids.
      - Markers in stock rules, not judged
      - Markers in other rules
    * - fie_slice, base
-     - 36 of 96
-     - 13,637
+     - 36 of 77
+     - 14,292
      - 0
    * - fie_slice, drop
-     - 36 of 96
-     - 13,741
+     - 36 of 77
+     - 14,742
      - 0
    * - fie_observer, base
      - 36 of 77
-     - 15,749
+     - 15,673
      - 0
    * - fie_observer, drop
      - 36 of 77
-     - 15,367
+     - 15,484
      - 0
    * - fie_top, base
-     - 126 of 630
-     - 130,083
+     - 107 of 531
+     - 116,427
      - 0
    * - fie_top, drop
-     - 126 of 630
-     - 131,335
+     - 107 of 531
+     - 115,683
      - 0
 
 ASAP7 has no LVS deck either. Sign-off's lvs holds each cell's layout to its
@@ -1002,16 +999,20 @@ Other limits of what was checked:
 - In equivalence checking, scan_en and the partitions' scan inputs are held
   at 0 (``[[inserted]]`` in ``signoff/fie_top.toml``), so only func mode is
   proved equal to the RTL.
-- The drop's top ends its global route one gcell edge over the adjusted
-  capacity, by one track and with free tracks that detailed routing then
-  used, in the channel above the observer where the ``obs_`` runs turn to
-  the observer's pins. The rule of routing in detail only without overflow
-  is kept in the base top and not in the drop's (``runs/top-grid.rst``).
+- The base top ends its global route one gcell edge over the adjusted
+  capacity, by one track and with free tracks, in the channel above the
+  observer near x = 60 um, where the ``obs_`` runs turn to the observer's
+  pins. Detailed routing then finishes without violations. The drop's top
+  ends its global route with no edge over, so the rule of routing in detail
+  only without overflow is kept in the drop's top and not in the base top.
 - The testbench's twelve runs are the design's list. Its ``records`` run
-  starts with the counter sequence, and three of its runs go on, after a
-  fresh reset, with the tests ``late``, ``load_select`` and ``flip_octet``,
-  so a release judges all four (since release 1.3; release 1.2 judged the
-  three tests only in an extra bench). The observer's runs ``statistics`` and
+  starts with the counter sequence, and some of its runs go on, after a
+  fresh reset, with further tests: ``late``, ``load_select``,
+  ``flip_octet`` and the ten port tests (``doc/testbench.rst``). The whole
+  sign-off of this layout ran before the port tests joined the lists, so
+  its gate-level and planted-fault checks have not run with them; the
+  landing check ran the bench, coverage and mutant checks of both tops with
+  them. The observer's runs ``statistics`` and
   ``carry`` stand as an extra bench, which counts in the coverage and mutant
   checks of an ordinary sign-off run but not at a release
   (``doc/testbench.rst``). The ``carry`` run, in that extra bench since
@@ -1027,5 +1028,7 @@ The testbench has these known weaknesses (``doc/testbench.rst``):
 
 The partitions' own layout flows repair slew with scan_en held by case
 analysis, so the scan enable's nets inside a partition are checked only by
-sign-off. The slice's worst slew in its sign-off run is on such a net, at
-about 200 ps against the 320 ps limit (``runs/scan-enable-slew.rst``).
+sign-off (``runs/scan-enable-slew.rst``). In the base partitions' own
+sign-off runs the worst slew is on such a net in the observer, at 159 ps
+against the 320 ps limit. The slice's worst, 155 ps, is on a fault-queue
+register's output.

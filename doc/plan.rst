@@ -13,8 +13,7 @@ Levels
 
 The estimates are those that the engine was planned with. The measured
 counts are the placed cells of the final layouts, taps included and fill,
-decap and SRAMs left out (run ``outline-55`` in ``runs/``, top at commit
-d5c892e).
+decap and SRAMs left out (the record run at commit b000ab7).
 
 .. list-table::
    :header-rows: 1
@@ -27,31 +26,32 @@ d5c892e).
    * - fie_top
      - once
      - 10,000 / 10,000 cells
-     - 31,257 / 31,267 cells
+     - 30,506 / 30,494 cells
      - none
    * - fie_slice
      - 4 times
      - 20,000 / 22,000 cells
-     - 19,488 / 20,466 cells
+     - 15,760 / 16,385 cells
      - 2 x fakeram_256x64 (fault queue)
    * - fie_observer
      - once
      - 18,000 / 18,500 cells
-     - 18,746 / 19,032 cells
+     - 18,767 / 18,993 cells
      - 2 x fakeram_256x64 (result buffers)
    * - Engine
      -
      - 108,000 / 116,500 cells
-     - 127,955 / 132,163 cells
+     - 112,313 / 115,027 cells
      - 10 SRAMs
 
-The partitions came out close to their estimates. The top did not, because
-the estimate counted its registers and logic (11,522 cells after synthesis)
-and left out what the layout adds around them. Of the 31,257 cells of the
-base top, 9,042 are hold delay cells, mostly behind the input ports (4,177)
-and on the partitions' outputs into the top's registers; 4,884 are taps;
-2,814 buffer the ports, and 1,224 repeat the ``obs_`` runs in the channels
-(``runs/top-cells.rst``).
+The observer came out close to its estimate, and the slice, with its four
+slots, a fifth to a quarter below its own. The top came out at three times
+its estimate, because the estimate counted its registers and logic (11,603
+cells after synthesis) and left out what the layout adds around them. Of the
+30,506 cells of the base top, 8,828 are hold delay cells, mostly behind the
+input ports (4,177) and on the partitions' outputs into the top's registers.
+A further 4,632 are taps, 2,814 buffer the ports, and 1,224 repeat the
+``obs_`` runs in the channels (counted by kind as in ``runs/top-cells.rst``).
 
 The size parameter ``SLOTS`` (override slots per copy) is 4, as planned, and
 the slice's elaboration check accepts 2 to 6.
@@ -331,7 +331,7 @@ The measured area replaced the first cut. The outline is sized for the final
 netlist, which is the final RTL drop's: after placement, clock tree, hold
 repair and routing, the drop's cells fill each partition to 55% of its core
 less the SRAMs, and the base revision lands below that in the same outline
-(run ``outline-55`` in ``runs/``):
+(the record run at commit b000ab7):
 
 .. list-table::
    :header-rows: 1
@@ -342,26 +342,28 @@ less the SRAMs, and the base revision lands below that in the same outline
      - Utilization, base
      - Utilization, drop
    * - fie_slice
-     - 69.39 x 110.70 um
-     - 71.55 x 112.86 um
-     - 52.1%
-     - 55.2%
+     - 63.56 x 101.52 um
+     - 65.72 x 103.68 um
+     - 52.5%
+     - 55.1%
    * - fie_observer
-     - 65.88 x 105.57 um
-     - 68.04 x 107.73 um
-     - 53.5%
-     - 54.6%
+     - 65.88 x 106.11 um
+     - 67.50 x 107.73 um
+     - 53.0%
+     - 54.9%
 
-The slice was first sized for the base at 50%, on the assumption that the
-drop adds 8% to 10% of slice logic. The drop's routed slice in that outline
-held 3,466 um2 of cells against the base's 3,276 um2, only 5.8% more, and
-landed at 52.7%. The slice core was therefore derived again from the drop's
-cell area: 3,466 / 0.55 = 6,302 um2 free plus 1,404 um2 of SRAM, at the same
-1.6:1 shape and 1.08 um margin, less one row, because the smaller outline
-routes with some 25 um2 less of repair. The base slice, with 5.8% less logic,
-then lands near 52% rather than 50%. The observer's drop adds 2.8% and lands
-at 54.6% in its first outline, which stays. Utilization here counts standard
-cells and taps, without fill and decap.
+Each core is derived from the cell area of the drop's routed partition, taps
+included and fill left out. The slice's holds 2,779 um2, so its core wants
+2,779 / 0.55 = 5,053 um2 free plus 2 x 16.72 x 42.0 = 1,404 um2 of SRAM, 6,457
+um2 in all. At the 1.6:1 shape that is 1,177 sites by 376 rows (63.56 x 101.52
+um), and the die keeps a margin of 1.08 um round it for the pins. The base
+slice holds 4.6% less cell area and so lands near 52.5%. The observer's core
+is derived the same way from 3,088 um2 of routed cells, which want 3,088 /
+0.55 = 5,615 um2 free plus the same 1,404 um2 of SRAM, 7,019 um2 in all, taken
+as 1,220 sites by 393 rows (65.88 x 106.11 um). Its margin is 0.81 um, three
+rows where the slice keeps four, because with 1.08 um its die would be 7,367
+um2, over its goal of 7,340 um2. Utilization here counts standard cells and
+taps, without fill and decap.
 
 The two SRAMs of a partition stand in one column 2 um inside its east edge,
 unrotated, with their pins (all on the macro's west side, on M4) facing the
@@ -369,28 +371,39 @@ logic. The column blocks M1 to M4 over 84 um of the east edge, and M5 runs
 north to south, so east pins in the column's span are on M6.
 
 Inside a slice the four copies form four bands from north to south, each about
-26 um tall, holding that copy's 64 lanes and its slots, so that a slot's masks
+25 um tall, holding that copy's 64 lanes and its slots, so that a slot's masks
 fan out within its band and only index and step run the full height.
 
 Die
 ~~~
 
-The die is the partition stack plus the top's own areas: a west column
-(port registers, stage-1 replicas and the step counter), an east column of the
-same width (output port registers and the result path), a north strip of
-15 um (register port and clk_reg domain), a south strip of 7 um (scan ports),
-and channels between partitions, which hold the win_end and ``obs_``
-pipeline registers and repeaters. The ``rb_`` channel registers stand in the
-west column beside the partitions, next to the partitions' ``rb_`` pins. The first cut took columns of 6 to 8 um and
-came to about 82 x 585 um.
+The die is the partition stack plus the top's own areas: a west column (port
+registers, stage-1 replicas and the step counter), an east column of the same
+width (output port registers and the result path), a north strip of 15 um
+(register port and clk_reg domain), a south strip of 7 um (scan ports), and
+channels between partitions, which hold the win_end and ``obs_`` pipeline
+registers and repeaters. The ``rb_`` channel registers stand in the west
+column beside the partitions, next to the partitions' ``rb_`` pins. The first
+cut took columns of 6 to 8 um and came to about 82 x 585 um.
 
 The top's floorplan script derives the die from the partitions' own outlines,
 so it follows them. The columns are 10 um, because at 8 um the west column
 beside slice 2 had 604 tracks for 609 nets that must leave it north or south.
-With channels of 10 um (12 um at most) the die is 91.53 x 621.27 um
-(56,865 um2, within the specification's 57,600 um2). The
-partitions stand on the site and track grid of the top, so that every
-partition pin meets a track, with a halo of 1 um.
+The channels are 10 um between slices and 11.8 um above the observer (12 um
+at most). Every ``obs_`` run turns in that last channel to its observer pin,
+and those from the east column cross it westward, so at 10 um its gcell edges
+near x = 60 um were 1 to 2 tracks short.
+
+The width is the widest partition, the observer at 67.50 um, plus the two
+columns, which gives 87.50 um. The height is the stack, 4 x 103.68 + 107.73 =
+522.45 um, plus three channels of 10 um, one of 11.8 um and the strips of 15
+and 7 um, which gives 586.25 um. Snapped to whole sites and rows inside the
+top's core margin of 0.54 um, the die is 87.48 x 586.17 um (51,278 um2,
+within the specification's 57,600 um2). The partitions stand on the site and
+track grid of the top, so that every partition pin meets a track, with a halo
+of 1 um. On that grid the channels come to 9.98 um between slices and
+11.89 um above the observer, and the east column is 11.8 um wide beside the
+narrower slices.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -443,9 +456,10 @@ clk_emu enters mid-west. The top builds a trunk to each partition's clock pin,
 at the middle of its west edge, and balances its own port registers to the
 partitions' registers, allowing each partition about 250 ps of insertion
 delay. Port registers lie within 5% of the period (50 ps) of their level's
-mean arrival. clk_reg reaches only the north strip. Its tree is about 200 ps
+mean arrival. clk_reg reaches only the north strip. Its tree is about 150 ps
 shorter than clk_emu's at the slow corner, so delay buffers at its root bring
-its mean arrival to within 8 ps of clk_emu's at the fast corner.
+its mean arrival to within 8 ps of clk_emu's at the fast corner after the
+tree step (14 ps in the routed base top).
 The two clocks are asynchronous in operation, but the tester runs them in step
 in scan shift, and the paths from clk_reg into clk_emu then hold without delay
 cells of their own.

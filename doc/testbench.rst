@@ -238,8 +238,12 @@ sign-off run, but not at a release.
        records, about 260,000 cycles). In the final RTL drop every slice
        runs with BURST 3, and BURST_COUNT 3 takes a carry first.
 
-With the design's list alone, the release run of commit d1354d9
-(``runs/release-1.3.rst``) caught these mutants:
+With the design's list alone, the whole sign-off run of the present layout
+caught these mutants (base slice at commit d14a98c, every other level at
+b000ab7). That run's lists did not yet hold the port tests. With them, the
+landing check at commit ad19840 caught 28 and 19 in both tops. The one more
+control mutant that they catch holds a slot's retire on while its copy is
+kept by a running refill (``fie_slice_copy.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -252,25 +256,22 @@ With the design's list alone, the release run of commit d1354d9
      - 18
    * - fie_observer
      - 30
-     - 16
+     - 19
    * - fie_top
      - 28
-     - 19
+     - 18
    * - fie_slice, drop
      - 29
      - 19
    * - fie_observer, drop
      - 30
-     - 15
+     - 19
    * - fie_top, drop
      - 28
-     - 19
+     - 18
 
-Three of the observer's four survivors in the base revision change a
-counter's upper half only after 65,536 records of one bin, which only the
-extra bench reaches, and the fourth is the upper-bit mutant described below.
-The drop adds a fifth, bit 15 of the lower half of BURST_COUNT 3, which needs
-32,768 records of one width and which the drop's ``statistics`` run catches.
+The observer's one survivor in each revision is the upper-bit mutant of a
+histogram counter described below.
 
 Slice and top
 -------------

@@ -198,3 +198,12 @@ Each run has a short record beside this file.
      - 0 / 0 / 0 edges; drop 0 / 0 / 1, with free tracks
      - 0 router; no judged deck marker
      - 18,420 / 17,734 / 26,373; drop 19,398 / 18,020 / 26,383
+   * - `port-mends <port-mends.rst>`_
+     - d14a98c (slice), b000ab7
+     - every level of both revisions
+     - whole sign-off with ``--record``, bench before the port tests
+     - +236 / +314 / +85 ps; drop +265 / +321 / +104 ps
+     - +9.8 / +8.3 / +8.7 ps; drop +7.3 / +9.3 / +7.6 ps (fast)
+     - 0 / 0 / 1 edges; drop 0 / 0 / 0, with free tracks
+     - 0 router; no judged deck marker
+     - 14,793 / 17,750 / 25,874; drop 15,418 / 17,976 / 25,862
