@@ -206,6 +206,13 @@ Run again on the same layouts, it meets both corners::
      - 29 / 18, 30 / 19, 28 / 18
      - 29 / 19, 30 / 19, 28, 18
 
-Not run: the whole sign-off with the port tests in the lists (the landing
-check ran the bench, coverage and mutants of both tops with them), and a
-release run.
+With the port tests in the lists, the landing check ran the bench, coverage
+and mutant checks of both tops (28 of 30 and 19 of 20 mutants in each), and
+at commit 4199f36 the gate-level and planted-fault checks of the base top
+passed::
+
+    PASS  gatesim      24 of 24 items passed, 461 s
+    PASS  faults       2 of 2 items passed, 815 s
+
+Not run: the whole sign-off of any level with the port tests in the lists,
+and a release run.
