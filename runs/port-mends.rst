@@ -208,11 +208,13 @@ Run again on the same layouts, it meets both corners::
 
 With the port tests in the lists, the landing check ran the bench, coverage
 and mutant checks of both tops (28 of 30 and 19 of 20 mutants in each), and
-at commit 4199f36 the gate-level and planted-fault checks of the base top
-passed::
+the gate-level and planted-fault checks of the base revision passed at every
+level (``--only gatesim,faults``, the top at commit 4199f36, slice and
+observer at aa0e52d)::
 
-    PASS  gatesim      24 of 24 items passed, 461 s
-    PASS  faults       2 of 2 items passed, 815 s
+    fie_top       PASS  gatesim  24 of 24 items passed    PASS  faults  2 of 2 items passed
+    fie_slice     PASS  gatesim  24 of 24 items passed    PASS  faults  9 of 9 items passed
+    fie_observer  PASS  gatesim  24 of 24 items passed    PASS  faults  4 of 4 items passed
 
-Not run: the whole sign-off of any level with the port tests in the lists,
-and a release run.
+Not run: the drop's gate-level and fault checks with the port tests, the
+whole sign-off of any level with them, and a release run.
